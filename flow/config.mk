@@ -81,7 +81,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC_FILE = $(FLOW_DIR)/sdc/flow.sdc
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 
@@ -90,6 +90,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
+# Timing is repaired once, after the tree, with a hold margin for the
+# global route's parasitics. Repair at global route took 40 minutes for
+# hold, and its reroute twice left one overflow, which stops the flow.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Decap cells placed after routing break the kit's Metal1 rule next to the
 # wires, so they go in before detailed routing, for the density of GatPoly,
 # Activ and Metal1, and the rows left are filled with filler cells alone.
@@ -97,5 +102,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINISH
+
+# The ports move from the bond pads (TopMetal2) to the pad cells' Metal5 pins.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl

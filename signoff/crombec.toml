@@ -6,10 +6,15 @@ patience = 6
 # capture; in func and mbist the SDC times them as asynchronous.
 related_clocks = [["core_clk", "vin_clk"]]
 
+# The flow's variant: signoff run ... -D variant=NAME judges another build.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/crombec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/crombec/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/crombec/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/crombec/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/crombec/$variant/6_final.odb"
+# the flow's GDS with the seal ring and fill of flow/seal_fill.py (make gds)
+gds = "build/flow/results/ihp-sg13g2/crombec/$variant/6_final_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
