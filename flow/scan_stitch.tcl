@@ -261,7 +261,44 @@ proc scan_order { ids start finish } {
       break
     }
   }
-  return [lrange $path 1 end-1]
+  return [scan_pair_first_stages [lrange $path 1 end-1]]
+}
+
+# Each synchroniser's first stage goes right before its own second stage, so
+# that its output feeds that flop alone, in shift as in the other modes
+# (the synchroniser scheme of the crossings check).
+proc scan_emit_with_first { id held members } {
+  upvar $members seen
+  set out {}
+  if { [dict exists $held $id] } {
+    set out [scan_emit_with_first [dict get $held $id] $held seen]
+  }
+  lappend out $id
+  return $out
+}
+
+proc scan_pair_first_stages { order } {
+  set members [dict create]
+  foreach id $order {
+    dict set members $id 1
+  }
+  set held [dict create]
+  foreach id $order {
+    if { [info exists ::scan_second($id)] && [dict exists $members $::scan_second($id)] } {
+      dict set held $::scan_second($id) $id
+    }
+  }
+  set out {}
+  foreach id $order {
+    if { [info exists ::scan_second($id)] && [dict exists $members $::scan_second($id)] } {
+      continue
+    }
+    set out [concat $out [scan_emit_with_first $id $held members]]
+  }
+  if { [llength $out] != [llength $order] } {
+    error "scan stitch: pairing first stages changed a group from [llength $order] to [llength $out] flops"
+  }
+  return $out
 }
 
 # A synchroniser's first stage may not end a group that a lockup latch or
@@ -366,6 +403,58 @@ foreach inst [$block getInsts] {
   incr id
 }
 set flop_count [llength $flops]
+
+# Second stage of each synchroniser first stage: the scan flop of the same
+# clock whose D it drives. Ordering and band cuts see the pair at the second
+# stage's place, so both land in one group.
+foreach id $flops {
+  set ::scan_id([$::scan_inst($id) getName]) $id
+  set ::scan_sort_x($id) $::scan_x($id)
+  set ::scan_sort_y($id) $::scan_y($id)
+}
+set paired 0
+set unpaired {}
+foreach id $flops {
+  set net [scan_pin_net $::scan_inst($id) D]
+  if { $net eq "" } {
+    continue
+  }
+  set driver [scan_net_driver [scan_source_net $net]]
+  if { $driver eq "" || [scan_is_bterm $driver] } {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if { ![info exists ::scan_id($name)] } {
+    continue
+  }
+  set source $::scan_id($name)
+  if { !$::scan_first($source) || [info exists ::scan_second($source)] } {
+    continue
+  }
+  if { $::scan_domain($source) ne $::scan_domain($id) } {
+    continue
+  }
+  set ::scan_second($source) $id
+  incr paired
+}
+foreach id $flops {
+  if { $::scan_first($id) && ![info exists ::scan_second($id)] } {
+    lappend unpaired [$::scan_inst($id) getName]
+  }
+}
+# a pair sorts at its second stage (chains of stages sort at the last)
+foreach id $flops {
+  set last $id
+  for { set depth 0 } { $depth < 8 && [info exists ::scan_second($last)] } { incr depth } {
+    set last $::scan_second($last)
+  }
+  set ::scan_sort_x($id) $::scan_x($last)
+  set ::scan_sort_y($id) $::scan_y($last)
+}
+puts "scan stitch: $paired synchroniser first stages placed before their second stage"
+if { [llength $unpaired] > 0 } {
+  puts "scan stitch: warning: first stages without a second stage in scan: [join $unpaired { }]"
+}
 if { $flop_count < $chain_count } {
   error "scan stitch: $flop_count scan flip-flops for $chain_count chains"
 }
@@ -425,7 +514,7 @@ for { set band 0 } { $band < $chain_count } { incr band } {
 
 set ordered_rising {}
 foreach id $rising {
-  lappend ordered_rising [list $id $::scan_y($id) $::scan_x($id)]
+  lappend ordered_rising [list $id $::scan_sort_y($id) $::scan_sort_x($id)]
 }
 set ordered_rising [lsort -integer -index 1 [lsort -integer -index 2 $ordered_rising]]
 

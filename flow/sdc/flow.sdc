@@ -39,3 +39,11 @@ if {![file exists [file join $sdc_dir common.tcl]]} {
 
 source [file join $sdc_dir common.tcl]
 source [file join $sdc_dir video.tcl]
+
+# FLOW ONLY: VIDEO OUTPUT HOLD
+# With the slow and fast corners loaded in one session, the divided vout_clk
+# gets the slow corner's latency up to its divider at the fast corner too, so
+# the flow saw a -6.66 ns hold miss on vout_rgb[6] that no single corner has
+# (run 7 at clock tree synthesis). Repair would pad the outputs by that much.
+# The sign-off modes time these holds one corner at a time and keep them.
+set_false_path -hold -to [get_ports {vout_rgb* vout_de vout_hsync vout_vsync}]
