@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final cell-count place-report clean-flow
+.PHONY: synth floorplan place cts route final gds cell-count place-report clean-flow
 
 # FLOW STAGES
 
@@ -39,7 +39,31 @@ route:
 final:
 	$(ORFS) finish
 
+# Seal ring and fill go into the final GDS's top cell; the result is what
+# sign-off reads.
+CHIP_GDS = $(ORFS_RESULTS)/6_final_filled.gds
+
+gds: $(CHIP_GDS)
+
+$(CHIP_GDS): $(ORFS_RESULTS)/6_final.gds flow/seal_fill.py
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+		klayout -n sg13g2 -zz -r flow/seal_fill.py -rd input=$< -rd output=$@ \
+		> $(ORFS_LOGS)/6_seal_fill.log 2>&1 || (tail -20 $(ORFS_LOGS)/6_seal_fill.log; exit 1)
+	grep -E "seal ring|fill|%" $(ORFS_LOGS)/6_seal_fill.log
+
 # REPORTS
+
+# routed chip: (standard cells + macros) / core area, and scan-data wire
+.PHONY: utilization scan-wire
+utilization:
+	UTIL_DB=$(ORFS_RESULTS)/6_final.odb openroad -no_init -python flow/utilization.py \
+		> $(ORFS_REPORTS)/utilization.rpt 2>&1; status=$$?; \
+		grep "^utilization\|UTILIZATION" $(ORFS_REPORTS)/utilization.rpt; exit $$status
+
+scan-wire:
+	SCAN_DB=$(ORFS_RESULTS)/6_final.odb openroad -no_init -python flow/scan_wire.py \
+		> $(ORFS_REPORTS)/scan_wire.rpt 2>&1; status=$$?; \
+		grep -i "scan wire" $(ORFS_REPORTS)/scan_wire.rpt; exit $$status
 
 cell-count:
 	python3 flow/cell_count.py $(ORFS_RESULTS)/1_2_yosys.v \
@@ -83,6 +107,9 @@ check-floorplan:
 	CHECK_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_PLAN=tests/cases/floorplan_bad/plan.rst CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init flow/floorplan_check.tcl > build/floorplan_bad.log 2>&1; \
 		status=$$?; grep "FLOORPLAN FAIL" build/floorplan_bad.log && test $$status -ne 0
+	UTIL_DEF=tests/cases/utilization/dense.def openroad -no_init -python flow/utilization.py \
+		> build/utilization_bad.log 2>&1; \
+		status=$$?; grep "UTILIZATION FAIL: 70.0%" build/utilization_bad.log && test $$status -ne 0
 
 check-scan:
 	flow/scan_check_cases.sh
