@@ -77,6 +77,17 @@ DRC wait for the tree and the router.
      - not run
      - 1.129
      - 49.0%
+   * - 7
+     - first_route.rst
+     - global route, not converged
+     - 54,339
+     - -4.02 (scan input, flow SDC)
+     - -82.3
+     - 3,116 buffers, 0.1 ns margin
+     - 9,904 after 10 iterations
+     - not run
+     - 1.112
+     - 48.6% at placement
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
