@@ -576,6 +576,12 @@ come nearest the plan: 54,339 cells mapped for delay, 10,534 flip-flops.
 The largest units are the register file (two descriptor sets of 1,856 bits)
 and the six slots, about 9,200 and 3,600 cells each (runs/runs.rst, run 6).
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 0c744f5. A later change to rtl/ must cite the
+report, review finding or failing test that calls for it.
+
 Floorplan
 =========
 

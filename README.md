@@ -14,8 +14,9 @@ The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
-**The chip is not signed off.** It is placed with scan; the clock tree,
-routing, GDS and the sign-off run are not done yet (see "Open" below).
+**The chip is not signed off.** It is placed with scan and has a clock
+tree; its first global route (run 7) did not converge, so the GDS and the
+sign-off run are not done yet (see "Open" below).
 
 ## Test command
 
@@ -25,12 +26,14 @@ routing, GDS and the sign-off run are not done yet (see "Open" below).
 command's lock, design, bench, coverage and mutants checks; the flow
 through placement; the early constraint check on the placed database; the
 floorplan check (pinout, die shape, macro orientation and keep-outs,
-utilization, signal layers) with a bad input that must fail; the scan chain
+utilization, signal layers) and the routed utilization script, each with a
+bad input that must fail; the scan chain
 check with its bad inputs; and the four-state reset check with its bad
 input.
 
-Other targets: `make synth floorplan place cts route final` (the flow,
-results under build/flow), `make mbist-sim` (MBIST through the TAP with one
+Other targets: `make synth floorplan place cts route final gds` (the flow,
+results under build/flow; `gds` adds the seal ring and fill), `make
+utilization` and `make scan-wire` (on the routed database), `make mbist-sim` (MBIST through the TAP with one
 macro corrupted), `flow/scan_sim.sh DB` (shift through every chain).
 
 ## Targets
@@ -39,14 +42,15 @@ macro corrupted), `flow/scan_sim.sh DB` (shift through every chain).
 | --- | --- | --- | --- |
 | core clock | 115.2 MHz (8.6806 ns) | core_clk WNS +0.478 ns at placement, slow corner, 5% OCV, ideal clocks | run 6 |
 | video outputs | 8.0 ns before vout_clk into 10 pF | not measured: -1.45 ns before the clock tree gives vout_clk its latency | run 6 |
-| hold, every corner | 0.05 ns uncertainty | not measured (no clock tree yet) | |
+| hold, every corner | 0.05 ns uncertainty | not measured by sign-off; the flow inserted 3,116 hold buffers at a 0.1 ns margin | run 7 |
+| clock tree | skew and latency per clock | core_clk 0.926 ns skew slow, 0.467 fast; vin_clk mean 0.126 ns after core_clk's (slow) | run 7 |
 | modes | func, shift, capture, mbist | four SDCs; `signoff --early` on the placed database | run 6 |
-| utilization | 53% on the routed chip | 49.0% at placement (1.129 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run 6 |
+| utilization | 53% on the routed chip | not routed; 48.6% at placement (1.112 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run 7 |
 | die | about 1.7 times as tall as wide | 2157 x 3631 um, 1.68 | run 6 |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` |
 | size | about 32,000 cells, 6 to 8 slots | 54,339 logic cells at NUM_SLOTS = 6 (ceiling 64,000) | run 6 |
-| scan chains | 8, within 1% | 8 x 1,276 flops, spread 0.00%, lockup latch at each domain change | run 6 |
+| scan chains | 8, within 1% | 8 x 1,276 flops, spread 0.00%, lockup latch at each domain change, each synchroniser's first stage before its second | run 7 |
 | scan wire | under 8% of signal wire | not measured (not routed) | |
 | bench | every run passes | 11 runs, 16 of 16 items, about 28 s | runs/bench.rst |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | runs/bench.rst |
@@ -65,22 +69,35 @@ The register file (9,200 cells, two descriptor sets of 1,856 bits) and the
 six slots (3,600 each) are the largest units; runs/excerpts/cell_count.txt
 has every unit.
 
+## RTL freeze
+
+The RTL is frozen at commit 0c744f5 (the last change to rtl/). Runs 6 and 7
+called for no RTL change: the scan ordering and constraint faults they
+showed were fixed in the flow and the SDCs. A later RTL change must cite a
+report, a review finding or a failing test.
+
 ## Open
 
-- Clock tree, routing, antennas, fill, seal ring and GDS; then the whole
-  `signoff run` in every mode. A trial clock tree in a separate build
-  variant gave core_clk a skew of 1.01 ns at the slow corner, and its global
-  route stopped on congestion in the register file's region (GRT-0232); the
-  clock tree and routing hooks are not in the flow yet.
-- The video outputs read -1.45 ns at placement only because vout_clk has no
-  latency before the tree; they are judged after it.
+- Routing. Run 7's global route did not converge: about 10,000 overflow
+  over three rounds, three quarters of it in the west half of the north bank
+  row and its channel, where the register file spreads
+  (runs/first_route.rst). The next floorplan gives the register file rows of
+  its own. Detailed routing, antennas, fill, seal ring and GDS follow; the
+  stages are scripted (flow/cts.tcl to flow/seal_fill.py) but have not run
+  to the end on this RTL.
+- The whole `signoff run` in every mode, runs/signoff.csv, the routed
+  utilization (flow/utilization.py) and the scan-wire share
+  (flow/scan_wire.py) wait for the routed chip.
+- The func and mbist SDCs cut the path from each scan input buffer into the
+  first flop's SCD, which OpenSTA times although SCE is 0 there. This is not
+  yet confirmed against the final netlist's names.
 - Mutants over all modules: 23 of 30 caught against 26 (pending row, with
   the survivors in runs/bench.rst).
 - Hold, the video output budget, IR drop, DRC and LVS are unmeasured until
   then.
-- Scan: the capture simulation on the final netlist (DR-9), the scan-wire
-  share, and a capture simulation with skew between core_clk and vin_clk
-  (SR-3) are not built or run.
+- Scan: the capture simulation on the final netlist (DR-9) and a capture
+  simulation with skew between core_clk and vin_clk (SR-3) are not built or
+  run.
 - Gate-level simulation: a reset held from time zero never acts on
   asynchronous-reset flip-flops in an event-driven simulation; the register
   file's clock gates now pass the clock in reset, but the TAP relies on
