@@ -88,9 +88,11 @@ report, a review finding or a failing test.
 - The whole `signoff run` in every mode, runs/signoff.csv, the routed
   utilization (flow/utilization.py) and the scan-wire share
   (flow/scan_wire.py) wait for the routed chip.
-- The func and mbist SDCs cut the path from each scan input buffer into the
-  first flop's SCD, which OpenSTA times although SCE is 0 there. This is not
-  yet confirmed against the final netlist's names.
+- In the func and mbist modes the path from each scan input pin into the
+  first flop's SCD is timed, since OpenSTA keeps the SCD check while SCE is
+  0. A false path there leaves that vin_clk to core_clk crossing unbounded
+  (the early run's constrained check failed on it), so it needs a
+  set_max_delay bound instead.
 - Mutants over all modules: 23 of 30 caught against 26 (pending row, with
   the survivors in runs/bench.rst).
 - Hold, the video output budget, IR drop, DRC and LVS are unmeasured until
