@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final gds cell-count place-report clean-flow
+.PHONY: synth floorplan place cts route final gds cell-count place-report route-trial clean-flow
 
 # FLOW STAGES
 
@@ -51,6 +51,33 @@ $(CHIP_GDS): $(ORFS_RESULTS)/6_final.gds flow/seal_fill.py
 		> $(ORFS_LOGS)/6_seal_fill.log 2>&1 || (tail -20 $(ORFS_LOGS)/6_seal_fill.log; exit 1)
 	grep -E "seal ring|fill|%" $(ORFS_LOGS)/6_seal_fill.log
 
+# HAND-OFF VIEWS
+
+# GDS with seal ring and fill, netlist, SPEF, per-mode SDC, and the chip's
+# abstract LEF and Liberty. Each corner's Liberty is written in a session of
+# its own, since with both corners loaded the fast view takes the slow
+# corner's delays.
+HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF_MODES = func shift capture mbist
+
+.PHONY: handoff
+handoff: $(CHIP_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner > $(ORFS_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
+		cp $(ORFS_RESULTS)/crombec_top_$$corner.lib $(HANDOFF_DIR)/ || exit 1; \
+	done
+	cp $(ORFS_RESULTS)/crombec_top.lef $(HANDOFF_DIR)/
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) PROJECT_DIR=$(CURDIR) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || exit 1; \
+		test -s $(HANDOFF_DIR)/crombec_top_$$mode.sdc || exit 1; \
+	done
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/crombec_top.gds
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/crombec_top.v
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/crombec_top.spef
+	ls -l $(HANDOFF_DIR)
+
 # REPORTS
 
 # routed chip: (standard cells + macros) / core area, and scan-data wire
@@ -70,6 +97,10 @@ cell-count:
 		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		> $(ORFS_REPORTS)/cell_count.txt
 	cat $(ORFS_REPORTS)/cell_count.txt
+
+route-trial:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trial.tcl RUN_LOG_NAME_STEM=3_route_trial > /dev/null
+	grep -A9 "Final congestion report" $(ORFS_LOGS)/3_route_trial.log
 
 place-report:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report

@@ -7,8 +7,9 @@ the west edge and leaves on the east edge, so the video path runs straight
 across a centre band that holds no macros. The eight image banks stand in
 two columns of two rows above and below that band, with their pins facing
 it, and the two list memories stand above the banks against the east edge.
-The control logic (SPI, register file, binner, TAP) sits in the strip west
-of the list memories, under the north pads.
+The control logic (SPI, register file, binner, TAP) is placed in the centre
+band beside the units that read it, and the strip west of the list memories
+is kept free of cells.
 
 All figures below come from ``flow/floorplan.tcl``, which derives them from
 the macros' LEF sizes and the band heights; the numbers are those of the
@@ -59,8 +60,8 @@ Bands
        (outer, R0), pins facing south
    * - lists
      - 2 list rows, 30-row channels
-     - ``u_list1``, ``u_list0`` (R0) against the east edge; control logic west
-       of them
+     - ``u_list1``, ``u_list0`` (R0) against the east edge; a placement
+       blockage west of them
    * - control
      - 6 rows
      - rows under the north pads
@@ -74,8 +75,8 @@ is reached.
 The centre band is sized from the synthesised area of its units at about 65%
 placement density (DR-5): slots, blend stages, crossbar, fetch, elastic
 buffer and panel timing take about 0.94 mm2 with scan and placement repair,
-which fills 337 rows of 1444 um at 52%. The register file spreads over the
-strip beside the list memories and the north channels.
+which fills 337 rows of 1444 um at 52%. With the register file, binner, SPI
+and TAP placed there as well, the band was 55.1% full at placement in run 9.
 
 Utilization and die
 ===================
@@ -94,6 +95,26 @@ VSS pads. TopMetal1 and TopMetal2 straps cross the core; Metal1 rails run
 along the rows. Over each macro, Metal5 straps cross its Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins (the macro grid), since the stock grid does
 not reach them. Signals use Metal1 to Metal5.
+
+Control strip
+=============
+
+The plan put the control logic in the strip west of the list memories
+(784 um wide, so the strip is 650 um wide and 600 um tall). The register
+file came out of synthesis at 10,000 cells and 0.31 mm2 with scan, against
+the 6,500 cells planned, and its two descriptor read multiplexers join all
+of its 3,900 flops. In runs 7 and 8 the placer put a third of it in the strip and
+the rest in the centre band, and global routing kept about 10,000 overflow
+in the channels past the west north banks, where the wires between the two
+halves ran (runs/first_route.rst).
+
+The strip is now a hard placement blockage, so the whole register file,
+the binner and the TAP are placed in the centre band, next to fetch and the
+crossbar that read them. What crosses the north banks is then the SPI and
+JTAG pins, the binner's list writes and the list reads. The
+first global route of run 9 at placement had no overflow after 11 rounds
+(runs/floorplan_strip.rst). The strip holds only the core ring's straps, at
+the price of 0.39 mm2 of core that the list macros' width leaves unused.
 
 Channels
 ========

@@ -105,3 +105,21 @@ foreach {west_bank east_bank} {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u
     create_blockage -region [list [to_microns $x1] $y1 [to_microns $x2] $y2] -soft
   }
 }
+
+# CONTROL STRIP BLOCKAGE
+
+# The register file's read multiplexers join all of its 3,900 flops, and it
+# takes 0.31 mm2 with scan, which the strip beside the list macros cannot
+# hold. Left open, the strip took a third of the register file and the centre
+# band the rest, and the wires between the halves overflowed the channels past
+# the north banks (run 7). The strip is closed, so the register file, binner
+# and TAP are placed in the centre band beside their readers; the list
+# channels in front of the pins stay open for the read registers and collars.
+set list0 [[dict get $found u_list0] getBBox]
+set list1 [[dict get $found u_list1] getBBox]
+set north_outer [[dict get $found u_bank0] getBBox]
+create_blockage -region [list \
+  [to_microns [$core xMin]] \
+  [to_microns [expr { [$north_outer yMax] + $halo }]] \
+  [to_microns [expr { [$list1 xMin] - $halo }]] \
+  [to_microns [$list0 yMax]]]

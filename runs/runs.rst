@@ -88,6 +88,28 @@ DRC wait for the tree and the router.
      - not run
      - 1.112
      - 48.6% at placement
+   * - 8
+     - floorplan_strip.rst
+     - global placement (run 7's floorplan, cells per band)
+     - 54,339
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - 9
+     - floorplan_strip.rst
+     - placement and trial global route
+     - 54,339
+     - -1.31
+     - -12.4
+     - not run
+     - 0 after 11 rounds (trial)
+     - not run
+     - 1.109
+     - 48.6% at placement
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

@@ -31,3 +31,11 @@ set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $video_output
 set_max_delay -ignore_clock_latency -from [get_clocks vin_clk] -to [get_clocks core_clk] $crossing_bound
 # vin_clk is timed as asynchronous to core_clk
 set_false_path -hold -from [get_clocks vin_clk] -to [get_clocks core_clk]
+
+# SCAN INPUTS OUTSIDE TEST
+
+# vin_rgb[7:0] also reach the chains' first flops at SCD, which load only
+# while scan_en is high, and scan_en is low whenever test_mode is. These
+# paths carry no data here, so they keep a bound of one vin_clk period
+# instead of the crossing's core cycle, which their input delay would use up.
+set_max_delay -ignore_clock_latency -through [get_pins u_core/g_scan_port*u_scan_in_buf/X] -to [get_clocks core_clk] [expr { 2 * $crossing_bound }]
