@@ -51,6 +51,30 @@ $(CHIP_GDS): $(ORFS_RESULTS)/6_final.gds flow/seal_fill.py
 		> $(ORFS_LOGS)/6_seal_fill.log 2>&1 || (tail -20 $(ORFS_LOGS)/6_seal_fill.log; exit 1)
 	grep -E "seal ring|fill|%" $(ORFS_LOGS)/6_seal_fill.log
 
+# ECO ON THE ROUTED DATABASE
+
+# flow/eco.tcl repairs the routed base chip with its extracted parasitics
+# and routes the changed nets again; the finish, GDS and sign-off then run
+# on the eco variant (signoff run ... -D variant=eco).
+ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/base
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/eco
+ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/crombec/eco $(WORK_HOME)/reports/ihp-sg13g2/crombec/eco
+	cp $(ECO_SOURCE)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	cp $(ECO_SOURCE)/6_1_fill.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_synth.sdc $(ECO_RESULTS)/
+	ECO_SPEF=$(ECO_SOURCE)/6_final.spef $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	grep "^eco" $(WORK_HOME)/logs/ihp-sg13g2/crombec/eco/6_0_eco.log
+	$(ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=eco
+
 # HAND-OFF VIEWS
 
 # GDS with seal ring and fill, netlist, SPEF, per-mode SDC, and the chip's

@@ -270,5 +270,13 @@ def main():
     return 0
 
 
+# OpenROAD's Python reports SystemExit as an error, so the status leaves
+# through os._exit.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        status = main()
+    except Exception as error:
+        print(f"scan wire: FAIL: {error}")
+        status = 1
+    sys.stdout.flush()
+    os._exit(status)

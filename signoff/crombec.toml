@@ -127,7 +127,7 @@ reason = "MBIST fail flags and signatures, held words that the TAP captures only
 
 # SCAN
 [[inserted]]
-hold = { "u_core/u_tap/u_test_mode_buf/X" = 0 }
+hold = { "u_core/u_tap/u_test_mode_buf/A" = 0 }
 stage = "layout"
 reason = "the flow stitches the scan chains after placement; test_mode 0 deselects every scan input, the scan-out multiplexers and the clock gates' scan enable"
 

@@ -1,0 +1,155 @@
+# ROUTED DATABASE
+
+# Timing is repaired on the routed chip with its extracted parasitics, since
+# the long nets of the register file and its reset tree came out slower after
+# routing than the placement estimate the clock tree stage repaired against.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+proc eco_report { stage } {
+  puts "eco $stage: setup WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd max] }]] ns,\
+    hold WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd min] }]] ns"
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+eco_report start
+
+# FREE THE ROW SPACE
+
+# Decap cells are taken out and put back afterwards exactly where they
+# were, except where a new cell now stands, since the routes were made
+# around them. Filler cells go and come back.
+set decaps {}
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [string match sg13g2_decap_* $name] } {
+    lappend decaps [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  } elseif { [string match sg13g2_fill_* $name] } {
+    odb::dbInst_destroy $inst
+  } else {
+    dict set old_masters [$inst getName] $name
+  }
+}
+puts "eco: [llength $decaps] decap cells taken out"
+
+# Cells that are already placed stay where they are.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend held [$inst getName]
+  }
+}
+
+# REPAIR
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# A resized cell may now overlap its neighbours, so it may move.
+# Repair may also have removed some of them.
+foreach name $held {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [dict get $old_masters $name] ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach name $held {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+
+set touched [dict create]
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  if { ![dict exists $old_masters $name] } {
+    lappend new_cells $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $new_cells] new cells, [dict size $touched] nets to route again"
+
+# DECAP CELLS BACK
+
+set rows [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach decap $decaps {
+  lassign $decap name master location orient
+  lassign $location x y
+  set x2 [expr { $x + [$master getWidth] }]
+  set free 1
+  if { [dict exists $rows $y] } {
+    foreach span [dict get $rows $y] {
+      if { [lindex $span 0] < $x2 && [lindex $span 1] > $x } {
+        set free 0
+        break
+      }
+    }
+  }
+  if { $free } {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco: $restored of [llength $decaps] decap cells back"
+global_connect
+
+# ROUTE
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+eco_report end
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
