@@ -185,8 +185,8 @@ estimate_parasitics -placement
 
 # CONSTRAINTS WITH THE TREE
 
-# Port budgets count from the registers' mean clock arrival, which exists
-# only now.
+# The clocks are propagated from here on, and the port paths' hold is
+# repaired against the built tree.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement

@@ -25,15 +25,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # PORT DELAYS
-
-source /opt/signoff/sdc.tcl
+# The chip's ports are timed at its pins, where the board sees them, so
+# every port delay counts from the edge at the clock's own pad.
 
 # one core_clk cycle at 115.2 MHz
 set crossing_bound 8.6806
 
 # JTAG
 
-set tck_outside [at_mean_arrival tck]
+set tck_outside [list -clock tck]
 
 set_input_delay {*}$tck_outside -max 20.0 [get_ports {tdi tms}]
 set_input_delay {*}$tck_outside -min 0.0 [get_ports {tdi tms}]

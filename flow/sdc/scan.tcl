@@ -2,8 +2,8 @@
 # scan_in on vin_rgb[7:0], scan_en on vin_de, reset on vin_vsync,
 # scan_out on vout_rgb[7:0]; every other timed pin has the same budget
 
-set core_outside [at_mean_arrival core_clk]
-set vin_outside [at_mean_arrival vin_clk]
+set core_outside [list -clock core_clk]
+set vin_outside [list -clock vin_clk]
 
 # scan enable, reset and scan inputs load the core's registers the most
 set scan_inputs [get_ports {vin_rgb[0] vin_rgb[1] vin_rgb[2] vin_rgb[3] vin_rgb[4] vin_rgb[5] vin_rgb[6] vin_rgb[7] vin_de vin_vsync}]

@@ -2,7 +2,7 @@
 
 set video_inputs [get_ports {vin_rgb* vin_de vin_hsync vin_vsync}]
 
-set vin_outside [at_mean_arrival vin_clk]
+set vin_outside [list -clock vin_clk]
 
 set_input_delay {*}$vin_outside -max 7.0 $video_inputs
 set_input_delay {*}$vin_outside -min 1.0 $video_inputs
