@@ -56,7 +56,8 @@ $(CHIP_GDS): $(ORFS_RESULTS)/6_final.gds flow/seal_fill.py
 # flow/eco.tcl repairs the routed base chip with its extracted parasitics
 # and routes the changed nets again; the finish, GDS and sign-off then run
 # on the eco variant (signoff run ... -D variant=eco).
-ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/base
+ECO_BASE ?= base
+ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(ECO_BASE)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/eco
 ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -9,7 +9,8 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }

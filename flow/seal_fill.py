@@ -4,6 +4,7 @@
 # that the GDS keeps the database's cells and adds nothing above them. Fill
 # never lies over a cell on Activ or GatPoly.
 
+import math
 import pya
 
 layout = pya.Layout()
@@ -111,7 +112,7 @@ def fill(target, allowed, passes):
         remaining = pya.Region()
         holder.fill_region(region, shape.cell_index(), box,
                            pya.Vector(um(size_x + space), 0), pya.Vector(0, um(size_y + space)),
-                           None, remaining, pya.Vector(um(space), um(space)), None)
+                           pya.Point(0, 0), remaining, pya.Vector(um(space), um(space)), None)
         region = remaining
     holder.flatten(True)
     count = holder.shapes(target).size()
@@ -157,7 +158,9 @@ for number in (8, 10, 30, 50, 67):
     count = 0
     if wanted > 0.0:
         size = 3.0
-        space = max(0.6, size / wanted ** 0.5 - size)
+        # Steps stay on the 5 nm manufacturing grid, as every fill square
+        # then does.
+        space = math.ceil(max(0.6, size / wanted ** 0.5 - size) / 0.005 - 1e-9) * 0.005
         count = fill(layer(number, 22), allowed, [(size, size, space), (1.2, 1.2, max(0.6, space))])
     after = density(number, (0, 22), die_area)
     print(f"Metal layer {number}: {100 * before:.1f}% before fill, {count} squares, {100 * after:.1f}% after", flush=True)

@@ -100,16 +100,16 @@ DRC wait for the tree and the router.
      - not recorded
      - not recorded
    * - 9
-     - floorplan_strip.rst
-     - placement and trial global route
+     - floorplan_strip.rst, first_signoff.rst
+     - GDS and whole sign-off (SIGNOFF FAIL)
      - 54,339
-     - -1.31
-     - -12.4
-     - not run
-     - 0 after 11 rounds (trial)
-     - not run
-     - 1.109
-     - 48.6% at placement
+     - -9.58 (sign-off, func, slow)
+     - -904 (setup, func, slow)
+     - -0.39 (86 endpoints, func, slow)
+     - 0 after 22 rounds
+     - 0 (router); sign-off drc fails on fill
+     - 1.302
+     - 53.1% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
