@@ -580,7 +580,10 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 0c744f5. A later change to rtl/ must cite the
-report, review finding or failing test that calls for it.
+report, review finding or failing test that calls for it. The first sign-off
+of the routed chip (run 9, runs/first_signoff.rst) calls for a pipeline
+stage on the register file's host and descriptor reads, which miss setup by
+9.58 and 8.24 ns at the slow corner.
 
 Floorplan
 =========
