@@ -18,10 +18,13 @@ set_false_path -through [get_pins u_core/u_tap/u_test_mode_buf/X]
 set_false_path -through [get_pins u_core/u_tap/u_mbist_mode_buf/X]
 
 # vin_de is the scan enable only in test mode; its paths to the scan pins are
-# timed in the capture mode's constraints, at 25 MHz.
-# vin_de's own path is to the vin_clk capture register, so every path from it
-# to a core_clk register goes through the scan enable.
-set_false_path -from [get_ports vin_de] -to [get_clocks core_clk]
+# timed in the capture mode's constraints, at 25 MHz, where it arrives 16 ns
+# after the clock and must settle within the next 24 ns. Every path from it
+# to a core_clk register goes through the scan enable, since its own path is
+# to the vin_clk capture register. The bound keeps the 24 ns on top of this
+# file's 7 ns input delay, so that repair builds the scan enable's tree.
+set_max_delay -ignore_clock_latency -from [get_ports vin_de] -to [get_clocks core_clk] 31.0
+set_false_path -hold -from [get_ports vin_de] -to [get_clocks core_clk]
 
 # In test mode vin_vsync is the reset; the tester holds it through shift and
 # capture. Its own path is to the vin_clk capture register, so every path

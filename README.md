@@ -92,8 +92,9 @@ The whole list, with causes, is in signoff/pending and runs/first_signoff.rst.
   gather 16 descriptors in one core cycle and miss by 9.58 and 8.24 ns at
   slow after routing. The fix is a pipeline stage in the register file, an
   RTL change that cites run 9's sign-off report.
-- The flow SDC cuts vin_de to core_clk, so the scan enable's tree was never
-  repaired (-18.7 ns in capture). It needs a bound in the flow SDC.
+- The flow SDC cut vin_de to core_clk, so the scan enable's tree was never
+  repaired (-18.7 ns in capture). It now bounds that path at 24 ns past the
+  pin's delay; no run has used the bound yet.
 - Slew, capacitance, recovery and clock slew come from drive-1 placement
   buffers on long routed nets and from the register file's gated clock
   branches. `make eco` repairs them on the routed database; its first trial
