@@ -83,9 +83,12 @@ Causes
   input A, ``signoff run --only rtl`` passed on this chip (7 of 7); equiv
   has not run since.
 - DRC: the metal fill was stepped by an unrounded space, so 2.76 million
-  fill squares lie off the 5 nm grid (flow/seal_fill.py now rounds it;
-  not yet rerun), 34 filler spacings are under 0.42 um, and up to seven
-  800 um windows in the centre band have under 25% metal coverage.
+  fill squares lie off the 5 nm grid. flow/seal_fill.py now rounds the
+  step; run again on run 9's GDS it drew 692,673 fill shapes on Metal1 to
+  Metal5, Activ and GatPoly with none off the grid (a KLayout count of
+  their corners, not the DRC deck). 34 filler spacings are under 0.42 um,
+  and up to seven 800 um windows in the centre band have under 25% metal
+  coverage; Metal2 reaches 32.1% over the die after fill, against 35%.
 
 Every failing item has a row in signoff/pending. An ECO on the routed
 database (flow/eco.tcl, ``make eco``) was started on this chip after the
