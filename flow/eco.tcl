@@ -142,6 +142,15 @@ global_connect
 
 # ROUTE
 
+# The first trial on run 9 stopped after 70 minutes of incremental global
+# routing with GRT-0183 (heap underflow in the maze router), after the router
+# had dropped the non-default rule of many register file clock nets to
+# reduce congestion. The clock nets' rules are taken off before routing.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -90,6 +90,19 @@ Causes
   and up to seven 800 um windows in the centre band have under 25% metal
   coverage; Metal2 reaches 32.1% over the die after fill, against 35%.
 
-Every failing item has a row in signoff/pending. An ECO on the routed
-database (flow/eco.tcl, ``make eco``) was started on this chip after the
-run; its result is in runs/runs.rst when it finishes.
+Every failing item has a row in signoff/pending.
+
+ECO trial
+=========
+
+``make eco`` (flow/eco.tcl) was run on this chip with its extracted SPEF and
+the flow SDC of the run. repair_design inserted 102 buffers in 214 nets,
+setup repair resized 293 cells and stopped at -3.36 ns on the host read
+path (RSZ-0062; it started at -7.93 ns on the flow's extraction), and hold
+repair inserted 403 buffers. 505 new cells and 1,459 nets were to be routed
+again, and 105,656 of the 106,326 decap cells went back in place. The
+incremental global route then ran 70 minutes, dropping the non-default rule
+of many register file clock nets, and stopped on GRT-0183 (heap underflow in
+the maze router). No routed ECO database came out. The script now takes the
+clock nets' non-default rules off before routing, which has not been run.
+The setup figure confirms that sizing alone cannot close the read paths.

@@ -98,7 +98,8 @@ The whole list, with causes, is in signoff/pending and runs/first_signoff.rst.
 - Slew, capacitance, recovery and clock slew come from drive-1 placement
   buffers on long routed nets and from the register file's gated clock
   branches. `make eco` repairs them on the routed database; its first trial
-  is recorded in runs/runs.rst.
+  stopped in incremental global routing (GRT-0183) before detailed routing
+  (runs/first_signoff.rst).
 - Hold: up to -0.39 ns on list memory write data and scan paths, with no
   repair after routing yet.
 - DRC: fill off the 5 nm grid (fixed in flow/seal_fill.py, not yet rerun),
