@@ -92,6 +92,11 @@ Causes
 
 Every failing item has a row in signoff/pending.
 
+``make handoff`` then wrote the hand-off views of this chip under
+build/handoff: the GDS (with the fill rounded to the grid), the netlist, the
+SPEF, an SDC for each of the four modes, the abstract LEF, and Liberty for
+the slow and fast corners, each corner in a session of its own.
+
 ECO trial
 =========
 
