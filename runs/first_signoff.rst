@@ -111,3 +111,13 @@ of many register file clock nets, and stopped on GRT-0183 (heap underflow in
 the maze router). No routed ECO database came out. The script now takes the
 clock nets' non-default rules off before routing, which has not been run.
 The setup figure confirms that sizing alone cannot close the read paths.
+
+Run 10
+======
+
+Run 10 took run 9's placement through the clock tree and routing again with
+the port budgets at the pins (commit 5749d61): 2,115 hold buffers after the
+tree, global route converged after 18 rounds, and detailed routing ended
+with 0 violations. The finish did not run, because the flow SDC changed
+while it was routing (commit bef136b) and make rebuilt the variant from
+synthesis; that rebuild was stopped. Run 10 has no sign-off figures.

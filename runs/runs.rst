@@ -110,6 +110,17 @@ DRC wait for the tree and the router.
      - 0 (router); sign-off drc fails on fill
      - 1.302
      - 53.1% routed
+   * - 10
+     - first_signoff.rst
+     - detailed route (pin-timed port budgets), then stopped
+     - 54,339
+     - not measured
+     - not measured
+     - 2,115 buffers after the tree
+     - 0 after 18 rounds
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
