@@ -120,8 +120,14 @@ pixel arrives there.
    descriptors, each in a shadow set (written by the host) and an active set
    (used by the binner and fetch). The active set is loaded from the shadow
    set in one cycle at the *load point* when ``CTRL.COMMIT`` is pending.
-   Host reads return the shadow set. Two read ports select one active
-   descriptor each, for the binner and the fetch scheduler.
+   Host reads return the shadow set, in two stages: the addressed
+   descriptor's shadow words and the other registers' value are registered
+   in the cycle after the request, and the word goes to ``bus_rdata`` with
+   the ack a cycle later. Two read ports select one active descriptor each,
+   for the binner and the fetch scheduler; each registers its descriptor a
+   cycle after the select, and both units give it a select stage of their
+   own. Each descriptor word's clock gate is enabled by a flop decoded from
+   the bus request as it is registered.
 
 ``cdu_binner``
    Once per tile row, tests the sixteen active descriptors against each of
@@ -579,11 +585,31 @@ and the six slots, about 9,200 and 3,600 cells each (runs/runs.rst, run 6).
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0c744f5. A later change to rtl/ must cite the
-report, review finding or failing test that calls for it. The first sign-off
-of the routed chip (run 9, runs/first_signoff.rst) calls for a pipeline
-stage on the register file's host and descriptor reads, which miss setup by
-9.58 and 8.24 ns at the slow corner.
+The first sign-off of the routed chip (run 9, runs/first_signoff.rst,
+runs/excerpts/run9_worst_paths.txt) called for the last RTL change. At the
+slow corner in func, the register file's host read (``addr_q`` through the
+descriptor read multiplexer to ``bus_rdata``) missed setup by 9.58 ns,
+fetch's descriptor read (``desc_sel`` to ``stage1_x0``) by 8.24 ns, the
+binner's (``layer`` to ``stage1_x0``) by 5.67 ns, and the descriptor clock
+gates' enables from ``addr_q`` by 8.04 ns. The change:
+
+- the host read takes two stages (shadow words registered, then the word
+  selected), so a register read is acknowledged a cycle later; the SPI
+  port fetches each read word a whole word ahead, so its frames do not
+  change;
+- the binner's and fetch's descriptors are registered in the register file,
+  and each unit has a select stage that waits for them (the fetch pipeline
+  is one cycle longer per span, and the binner's run one cycle longer per
+  row);
+- each descriptor word's clock gate enable is one flop, decoded from the
+  bus request.
+
+The change is commit b3e7961. `make check-bench` on it: lock, design,
+bench (16 of 16) and coverage pass; mutants 23 of 30, as before (the one
+new survivor, a mis-decoded descriptor write enable, is caught by the SPI
+run's new read-back of every shadow descriptor word). The RTL is frozen at
+commit b3e7961. A later change to rtl/ must cite the report, review finding
+or failing test that calls for it.
 
 Floorplan
 =========

@@ -90,10 +90,18 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
-# Timing is repaired once, after the tree, with a hold margin for the
-# global route's parasitics. Repair at global route took 40 minutes for
-# hold, and its reroute twice left one overflow, which stops the flow.
+# The stock repair at global route stays off: its hold repair with the
+# tree's 0.1 ns margin took 40 minutes, and its reroute twice left one
+# overflow, which stops the flow. post_global_route.tcl repairs slew,
+# capacitance, setup and hold on the global route's parasitics instead, and
+# then puts in the antenna diodes (so the stock antenna step is off).
 export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GRT_ANTENNA_ITERATIONS = 5
+# Routed nets came out longer than their estimates: run 9 had 699 slew and
+# 142 capacitance misses after routing, with repair at placement only.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # Decap cells placed after routing break the kit's Metal1 rule next to the
 # wires, so they go in before detailed routing, for the density of GatPoly,

@@ -461,7 +461,8 @@ if { $flop_count < $chain_count } {
 
 # A chain holds the side clock's flops first and the main clock's flops
 # after them, with one lockup latch between. Falling-edge flops of the main
-# clock end a chain, so no crossing goes without a latch.
+# clock start a chain that holds no side-clock flop, so no crossing goes
+# without a latch.
 set main_clock ""
 set main_count 0
 foreach domain [dict keys $groups] {
@@ -541,14 +542,28 @@ proc scan_has_clock { ids clock } {
   return 0
 }
 
-# Each falling-edge flop ends the chain of the nearest band, after its
-# rising-edge core_clk flops, so that it takes their data half a cycle later
-# and no clock domain lies between them.
+# Each falling-edge flop starts the chain of the nearest band that holds no
+# side-clock flop, ahead of its rising-edge core_clk flops, so that no clock
+# domain lies between them and the first rising flop takes its data half a
+# cycle later. At the tail, a falling flop would drive the scan output from
+# the falling edge: in shift, the output pad's 4.6 ns at 10 pF then exceeds
+# the half period left before the 16 ns output budget (run 9: -3.76 ns on
+# vout_rgb[4]). A band next to one with side-clock flops is left out too, as
+# recutting the bands may move its boundary.
 set bands [scan_cut_bands $ordered_rising $sizes]
-set tail_groups [dict create]
+set side_bands {}
+for { set band 0 } { $band < $chain_count } { incr band } {
+  if { $side_clock ne "" && [scan_has_clock [lindex $bands $band] $side_clock] } {
+    lappend side_bands [expr { $band - 1 }] $band [expr { $band + 1 }]
+  }
+}
+set head_groups [dict create]
 foreach id $falling {
   set best ""
   for { set band 0 } { $band < $chain_count } { incr band } {
+    if { [lsearch -exact $side_bands $band] >= 0 } {
+      continue
+    }
     set members [lindex $bands $band]
     set low $::scan_y([lindex $members 0])
     set high $::scan_y([lindex $members end])
@@ -558,9 +573,12 @@ foreach id $falling {
       set chosen $band
     }
   }
-  dict lappend tail_groups $chosen $id
+  if { $best eq "" } {
+    error "scan stitch: every band is near side-clock flops, none can start with the falling-edge flops"
+  }
+  dict lappend head_groups $chosen $id
 }
-dict for { band members } $tail_groups {
+dict for { band members } $head_groups {
   lset sizes $band [expr { [lindex $sizes $band] - [llength $members] }]
 }
 set bands [scan_cut_bands $ordered_rising $sizes]
@@ -592,23 +610,25 @@ for { set band 0 } { $band < $chain_count } { incr band } {
       lappend side $id
     }
   }
+  set head {}
+  if { [dict exists $head_groups $band] } {
+    if { [llength $side] > 0 } {
+      error "scan stitch: chain $index holds side-clock flops and falling-edge flops"
+    }
+    set head [scan_end_off_first_stage [scan_order [dict get $head_groups $band] $start -1]]
+    set start [lindex $head end]
+  }
   if { [llength $side] > 0 } {
     set side [scan_end_off_first_stage [scan_order $side $start -1]]
     set start [lindex $side end]
   }
-  if { [dict exists $tail_groups $band] } {
-    set main [scan_end_off_first_stage [scan_order $main $start -1]]
-    set tail [scan_end_off_first_stage [scan_order [dict get $tail_groups $band] [lindex $main end] $finish]]
-  } else {
-    set main [scan_end_off_first_stage [scan_order $main $start $finish]]
-    set tail {}
-  }
+  set main [scan_end_off_first_stage [scan_order $main $start $finish]]
 
-  set order $side
+  set order [concat $head $side]
   if { [llength $side] > 0 && [llength $main] > 0 } {
     lappend order lockup
   }
-  dict set chain_order $index [concat $order $main $tail]
+  dict set chain_order $index [concat $order $main]
 }
 
 # STITCH

@@ -77,12 +77,14 @@ has every unit.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0c744f5 (the last change to rtl/). Runs 6 and 7
-called for no RTL change: the scan ordering and constraint faults they
-showed were fixed in the flow and the SDCs. A later RTL change must cite a
-report, a review finding or a failing test. Run 9's sign-off is the first
-such report: the register file's two read multiplexers need a pipeline
-stage, which is not made yet.
+The RTL is frozen at commit b3e7961, the last change to rtl/. It cites run
+9's sign-off (runs/first_signoff.rst): the register file's host read, the
+binner's and fetch's descriptor reads and the descriptor clock gates'
+enables each gathered sixteen descriptors in one core cycle and missed setup
+at slow by 5.67 to 9.58 ns. Each now has a pipeline stage (doc/plan.rst,
+"RTL freeze"); a register read is acknowledged a cycle later, which the SPI
+frames do not show. Runs 6 and 7 called for no RTL change. A later RTL
+change must cite a report, a review finding or a failing test.
 
 ## Open
 
