@@ -107,6 +107,51 @@ namespace eval clock_tree {
     return $lags
   }
 
+  # Each clock gate moves to the centre of what its gated clock drives: the
+  # tree's root buffer, or its registers and macro where the builder added
+  # no tree. The placer puts a gate by its enable logic, and in run 11 the
+  # list memories' read gate (sg13g2_slgcp_1) drove 0.2 pF to its tree's
+  # root, 0.68 ns at the fast corner, which left the read registers 1.2 ns
+  # behind the others. Returns the number of gates moved.
+  proc move_gates { min_distance_um } {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if { ![string match *lgcp* [[$inst getMaster] getName]] || [$inst isFixed] } {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+      set net [$output getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      if { $xs == {} } {
+        continue
+      }
+      set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+      set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+      set box [$inst getBBox]
+      set distance [expr { abs(($x - [$box getDX] / 2) - [$box xMin]) + abs(($y - [$box getDY] / 2) - [$box yMin]) }]
+      if { [microns $distance] < $min_distance_um } {
+        continue
+      }
+      $inst setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    return $moved
+  }
+
   proc add_delay { iterm name } {
     variable buffer_cell
     set box [[$iterm getInst] getBBox]

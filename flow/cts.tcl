@@ -25,6 +25,12 @@ foreach pin [all_registers -clock_pins] {
 
 # CLOCK GATES
 
+# Each gate first moves next to what its gated clock drives (clock_tree.tcl).
+puts "Clock gates moved to their branches: [clock_tree::move_gates 20]"
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 set gates {}
 set memory_gates {}
 set gated [dict create]

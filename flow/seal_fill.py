@@ -143,25 +143,30 @@ print(f"GatPoly fill: {count} bars", flush=True)
 # METALS
 
 # Each metal gets squares of a size that brings it near 45% over the die;
-# a second pass of small squares fills the narrow gaps between wires.
-# Metal1 is filled only outside the cells, whose own Metal1 leaves no room.
+# a second pass of the kit's narrowest fill squares (1.0 um) fills the gaps
+# between wires. Fill keeps 0.45 um from its own metal, above the kit's
+# 0.42 um (MFil.c), and from other fill (MFil.b). With 0.6 um and a second
+# pass of 1.2 um squares, Metal2 reached 32.1% over the die against 35%
+# (M2.j) and 14.4% in the 800 um windows of the centre band against 25%
+# (run 9). Metal1 is filled only outside the cells, whose own Metal1 leaves
+# no room.
 for number in (8, 10, 30, 50, 67):
     metal = outside_hard((number, 0), (number, 2), (number, 22))
     before = density(number, (0, 22), die_area)
     allowed = (interior - hard.sized(um(0.6)) - bond_pads.sized(um(3.0))
-               - metal.sized(um(0.6))
+               - metal.sized(um(0.45))
                - top_level((number, 23), (number, 24), (26, 0)).sized(um(1.0)))
     if number == 8:
         allowed -= cells.sized(um(0.6))
     free = allowed.area() / die_area
-    wanted = max(0.0, min(0.65, (0.45 - before) / max(free, 1e-6)))
+    wanted = max(0.0, min(0.75, (0.45 - before) / max(free, 1e-6)))
     count = 0
     if wanted > 0.0:
         size = 3.0
         # Steps stay on the 5 nm manufacturing grid, as every fill square
         # then does.
-        space = math.ceil(max(0.6, size / wanted ** 0.5 - size) / 0.005 - 1e-9) * 0.005
-        count = fill(layer(number, 22), allowed, [(size, size, space), (1.2, 1.2, max(0.6, space))])
+        space = math.ceil(max(0.45, size / wanted ** 0.5 - size) / 0.005 - 1e-9) * 0.005
+        count = fill(layer(number, 22), allowed, [(size, size, space), (1.0, 1.0, 0.45)])
     after = density(number, (0, 22), die_area)
     print(f"Metal layer {number}: {100 * before:.1f}% before fill, {count} squares, {100 * after:.1f}% after", flush=True)
 

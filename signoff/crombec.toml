@@ -90,8 +90,8 @@ reason = "SPI pins are sampled by the core clock through two-flop synchronisers"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core/u_tap/test_enable"]
-reason = "rst_n clears the TAP's test enable; the flag loads 1 only in Update-IR, so in every other TAP state its release keeps the reset value"
+to = ["u_core/u_tap/test_enable", "u_core/u_tap/tap_was_reset"]
+reason = "rst_n clears the TAP's test enable and its reset-seen flag; the enable loads 1 only in Update-IR and the flag only in Test-Logic-Reset, so in every other TAP state their release keeps the reset value, and a release in Test-Logic-Reset, where the instruction is IDCODE, may set the flag either way"
 
 [[crossing]]
 scheme = "reset"
