@@ -611,6 +611,13 @@ run's new read-back of every shadow descriptor word). The RTL is frozen at
 commit b3e7961. A later change to rtl/ must cite the report, review finding
 or failing test that calls for it.
 
+Commit 3f32f96 is such a change. Run 9's gate-level TAP run from random
+start seed2 failed: a TAP that powers up with ``trst_n`` high can pass
+Update-IR with a random SCAN decode on its way to Test-Logic-Reset, and the
+core then entered test mode for a moment. The test enable now sets only
+after the TAP has been in Test-Logic-Reset since ``rst_n``. Bench and
+coverage pass on it, and run 12's 23 gate-level runs pass.
+
 Floorplan
 =========
 

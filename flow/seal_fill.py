@@ -137,7 +137,9 @@ print(f"Activ fill: {count} squares", flush=True)
 poly_free = (device_free
              - top_level((1, 0), (1, 20), (1, 22), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0),
                          (26, 0), (31, 0), (32, 0)).sized(um(1.1)))
-count = fill(layer(5, 22), poly_free, [(4.0, 1.2, 0.9)])
+# Bars of 4.0 x 1.5 um at the kit's 0.8 um space (GFil.c); 4.0 x 1.2 um at
+# 0.9 um left GatPoly at 14.9% against 15% (GFil.g) in run 12.
+count = fill(layer(5, 22), poly_free, [(4.0, 1.5, 0.8)])
 print(f"GatPoly fill: {count} bars", flush=True)
 
 # METALS

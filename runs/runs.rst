@@ -121,6 +121,28 @@ DRC wait for the tree and the router.
      - 0 (router)
      - not recorded
      - not recorded
+   * - 11
+     - second_signoff.rst
+     - detailed route (pipelined RTL, repair at global route), then stopped
+     - 54,160
+     - -0.81 (global route, flow SDC)
+     - not recorded
+     - 3,457 buffers after the tree; -0.56 after global route
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - 12
+     - second_signoff.rst
+     - GDS and whole sign-off (SIGNOFF FAIL, 22 pass)
+     - 54,156
+     - -0.23 (sign-off, func, slow); -3.37 in capture
+     - -0.66 (setup, func, slow)
+     - -0.03 func fast; -2.81 shift (scan inputs)
+     - 0
+     - 0 (router); sign-off drc: fill windows, GatPoly 14.9%
+     - 1.335
+     - 53.9% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

@@ -1,16 +1,16 @@
 name,figure,value
 crombec,bench_cycles_per_pixel,2
-crombec,cell_area_um2,1.30215e+06
+crombec,cell_area_um2,1.33452e+06
 crombec,core_area_um2,4.21476e+06
 crombec,die_area_um2,7.83207e+06
-crombec,excepted_endpoints,4295
+crombec,excepted_endpoints,4337
 crombec,exceptions,22
-crombec,hold_slack_ns,-0.394454
+crombec,hold_slack_ns,-2.8059
 crombec,max_delays_ns,26.0418
 crombec,multicycles,3
 crombec,period_ns,8.6806
-crombec,power_mw,115.152
-crombec,setup_slack_ns,-18.7177
-crombec,synth_cells,58770
-crombec,timed_endpoints,136894
-crombec,wire_length_um,4.92888e+06
+crombec,power_mw,119.131
+crombec,setup_slack_ns,-3.36896
+crombec,synth_cells,58610
+crombec,timed_endpoints,142513
+crombec,wire_length_um,4.39605e+06

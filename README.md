@@ -8,16 +8,20 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Routed chip, run 9](runs/run9_layout.png)
+![Routed chip, run 12](runs/run12_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
-**The chip is not signed off.** Run 9 routed it to a GDS with seal ring and
-fill, and its whole sign-off gave SIGNOFF FAIL: 20 checks pass, LVS, IR drop,
-routing and antennas among them, while timing, electrical limits, clock slew,
-fill DRC and one gate-level run fail (runs/first_signoff.rst, "Open" below).
+**The chip is not signed off.** Run 12 (commit 3f32f96) routed it to a GDS
+with seal ring and fill, and its whole sign-off gave SIGNOFF FAIL: 22 checks
+pass, LVS, routing, antennas, IR drop, the constraints, the bench and every
+gate-level run among them. Open: four func setup paths (-0.23 ns), scan-input
+hold and test-reset removal in shift and capture, the capture scan enable
+into one falling-edge flop, residual slew, capacitance and clock slew, fill
+coverage over the centre band, and mutants (runs/second_signoff.rst, "Open"
+below). Run 9's first sign-off is runs/first_signoff.rst.
 
 ## Test command
 
@@ -46,24 +50,24 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 115.2 MHz (8.6806 ns) | setup -9.58 ns at slow (register file read multiplexer), 294 endpoints; -1.89 ns at typical | run 9 sign-off |
-| video outputs | 8.0 ns before vout_clk into 10 pF | met in func and mbist; -3.76 ns in shift and capture on vout_rgb[4] | run 9 sign-off |
-| hold, every corner | 0.05 ns uncertainty | -0.39 ns at slow, -0.21 ns at fast, up to 151 endpoints | run 9 sign-off |
-| clock tree | skew and latency per clock | core_clk 1.266 ns skew slow, 0.622 fast, mean 3.342 / 1.566 ns; 217 clock pins over 150 ps slew | run 9 (6_final_clock.txt, sign-off) |
-| modes | func, shift, capture, mbist | timed in all four; port budgets now at the pins (sdc passes on run 9's chip) | run 9 |
-| utilization | 53% on the routed chip | 53.1% (1.302 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run 9, `make utilization` |
-| die | about 1.7 times as tall as wide | 2157 x 3631 um, 1.68 | run 9 |
+| core clock | 115.2 MHz (8.6806 ns) | setup -0.23 ns at slow in func, 4 endpoints (crossbar rotation into u_bank1's address); met at typical and fast | run 12 sign-off |
+| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run 12 sign-off |
+| hold, every corner | 0.05 ns uncertainty | func and mbist -0.03 ns at fast, 2 endpoints; shift and capture -2.81 ns at slow on the scan inputs (27 endpoints) and -2.35 ns removal of the test reset (1,139) | run 12 sign-off |
+| clock tree | skew and latency per clock | core_clk 0.942 ns skew slow, 0.511 fast, mean 3.241 / 1.500 ns; 65 clock pins over 150 ps slew at typical | run 12 (6_final_clock.txt, sign-off) |
+| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass; capture -3.37 ns on the scan enable into a falling-edge flop | run 12 sign-off |
+| utilization | 53% on the routed chip | 53.9% (1.335 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run 12, `make utilization` |
+| die | about 1.7 times as tall as wide | 2157 x 3631 um, 1.68 | run 12 |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` |
-| size | about 32,000 cells, 6 to 8 slots | 54,339 logic cells at NUM_SLOTS = 6 (ceiling 64,000) | run 6 |
-| scan chains | 8, within 1% | 8 x 1,276 flops, spread 0.00%, lockup latch at each domain change, each synchroniser's first stage before its second | run 9, `make check-scan` |
-| scan wire | under 8% of signal wire | 2.51% | run 9, `make scan-wire` |
-| bench | every run passes | 16 of 16 items on the RTL; the synthesised netlist fails one TAP run from one random start | run 9 sign-off |
+| size | about 32,000 cells, 6 to 8 slots | 54,156 logic cells at NUM_SLOTS = 6 (ceiling 64,000) | run 12 synthesis |
+| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%, lockup latch at each domain change, falling-edge flops at a chain's head, each synchroniser's first stage before its second | run 12 (scan_chains.rpt), `make check-scan` |
+| scan wire | under 8% of signal wire | 3.62% | run 12, `make scan-wire` |
+| bench | every run passes | 16 of 16 on the RTL; 23 of 23 gate-level runs on the synthesised and final netlists | run 12 sign-off |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | runs/bench.rst |
-| mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (pending, survivors listed), 17 of 20 | run 9 sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (pending, survivors listed), 17 of 20 | run 12 sign-off |
 | MBIST | all ten pass, a corrupted one flagged | pass on the RTL and the synthesised netlist; stuck bit flagged on u_bank6 and u_list0 | `make mbist-sim` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.63%, VSS 0.61% at 115.2 mW (workload run, typical corner), static from the pads | run 9 sign-off |
-| DRC, LVS | clean | LVS clean; DRC fails on fill (off-grid squares, spacing, coverage), fixed in part since | run 9 sign-off |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.61%, VSS 0.68% at 119.1 mW (workload run, typical corner), static from the pads | run 12 sign-off |
+| DRC, LVS | clean | LVS clean; DRC open on fill: GatPoly 14.9% against 15% (denser since), Metal2 to Metal4 under 25% in 800 um windows over the centre band | run 12 sign-off |
 
 ## NUM_SLOTS
 
@@ -77,47 +81,53 @@ has every unit.
 
 ## RTL freeze
 
-The RTL is frozen at commit b3e7961, the last change to rtl/. It cites run
+The RTL is frozen at commit b3e7961; the TAP change of 3f32f96 is the last change to rtl/. It cites run
 9's sign-off (runs/first_signoff.rst): the register file's host read, the
 binner's and fetch's descriptor reads and the descriptor clock gates'
 enables each gathered sixteen descriptors in one core cycle and missed setup
 at slow by 5.67 to 9.58 ns. Each now has a pipeline stage (doc/plan.rst,
 "RTL freeze"); a register read is acknowledged a cycle later, which the SPI
-frames do not show. Runs 6 and 7 called for no RTL change. A later RTL
-change must cite a report, a review finding or a failing test.
+frames do not show. Commit 3f32f96 then changed the TAP, citing run 9's
+failing gate-level TAP run from random start seed2: the test enable sets
+only after the TAP has been in Test-Logic-Reset since `rst_n`. Runs 6 and 7
+called for no RTL change. A later RTL change must cite a report, a review
+finding or a failing test.
 
 ## Open
 
-The whole list, with causes, is in signoff/pending and runs/first_signoff.rst.
+The whole list, with causes, is in signoff/pending and runs/second_signoff.rst
+(run 12, commit 3f32f96).
 
-- Timing. The register file's host read and fetch's descriptor read each
-  gather 16 descriptors in one core cycle and miss by 9.58 and 8.24 ns at
-  slow after routing. The fix is a pipeline stage in the register file, an
-  RTL change that cites run 9's sign-off report.
-- The flow SDC cut vin_de to core_clk, so the scan enable's tree was never
-  repaired (-18.7 ns in capture). It now bounds that path at 24 ns past the
-  pin's delay; no run has used the bound yet.
-- Slew, capacitance, recovery and clock slew come from drive-1 placement
-  buffers on long routed nets and from the register file's gated clock
-  branches. `make eco` repairs them on the routed database; its first trial
-  stopped in incremental global routing (GRT-0183) before detailed routing
-  (runs/first_signoff.rst).
-- Hold: up to -0.39 ns on list memory write data and scan paths, with no
-  repair after routing yet.
-- DRC: fill off the 5 nm grid (fixed in flow/seal_fill.py, not yet rerun),
-  34 filler spacings under 0.42 um, and metal coverage under 25% in up to
-  seven 800 um windows of the centre band.
-- equiv has not run since the scan hold was moved to the buffer's input; rtl
-  passed with it.
+- Setup: four func paths from the crossbar's rotation register into
+  u_bank1's address register miss by up to 0.23 ns at slow; in capture the
+  scan enable from vin_de into the falling-edge vout_clk flop misses by
+  3.37 ns (half the capture period less the 16 ns budget; the flow SDC bound
+  does not see the falling edge).
+- Hold in shift and capture: the scan inputs reach the first flop of each
+  chain up to 2.81 ns early (27 endpoints), and the test reset from vin_vsync
+  releases 1,139 flops up to 2.35 ns inside their removal window. The flow
+  SDC leaves both to the mode SDCs, so the flow never repairs them; that is
+  the next flow change.
+- Func and mbist hold: two paths into u_list1 miss by 0.03 ns at fast.
+- Electrical: 16 core pins over the slew limit (3.05 ns worst) and 19 over
+  300 fF (452 fF worst) after the repair at global route; the spi_miso and
+  tdo pads see 10.25 pF against their tables' 10 pF, with an assumed 10 pF
+  board load that the requirements do not give. `make eco` (repair on the
+  routed database) has not been run on run 12; its one trial, on run 9,
+  stopped in incremental global routing (GRT-0183).
+- Clock slew: 65 register clock pins over 150 ps at typical, worst 559 ps
+  (run 9: 217, 971 ps).
+- DRC: GatPoly fill 14.9% against 15% (denser fill since, being checked);
+  Metal2 to Metal4 coverage under 25% in up to seven 800 um windows over the
+  centre band, where the wiring leaves no room for the kit's 1.0 um fill.
 - Mutants over all modules: 23 of 30 caught against 26 (pending row, with
   the survivors in runs/bench.rst).
-- Gate-level: one TAP run on the synthesised netlist fails from one random
-  start; a reset held from time zero never acts on asynchronous-reset
-  flip-flops in an event-driven simulation, and the TAP relies on `trst_n`
-  falling or `tck` running.
 - Scan: the capture simulation on the final netlist (DR-9) and a capture
   simulation with skew between core_clk and vin_clk (SR-3) are not built or
   run.
+- Run 11 (commit 928d01b) routed with no violations, but the finish rebuilt
+  the variant after the TAP commit and it has no sign-off
+  (runs/second_signoff.rst).
 - The strip west of the list memories (0.39 mm2) holds no cells, since the
   register file does not fit in it (doc/floorplan.rst).
 
