@@ -53,7 +53,7 @@ Run 12 flow
        (runs/excerpts/cell_count.txt has run 6's count per unit)
    * - scan
      - 8 chains of 1,329 to 1,330 flops, spread 0.08%; the seven
-       falling-edge flops start chain 3
+       falling-edge flops start chain 5
    * - clock tree
      - 79 clock gates moved to their branches, 628 delay buffers in front of
        early gates, 2,273 hold buffers at a 0.1 ns margin (run 11: 3,457);
@@ -123,3 +123,8 @@ Causes and next steps
   (``make eco``) is the planned answer, not run on run 12.
 - GatPoly fill is denser since the run (flow/seal_fill.py); the metal
   windows over the centre band are explained in signoff/pending.
+- flow/scan_sim.sh on run 12's 6_final.odb stopped at its chain trace: the
+  resizer took out five of the eight ``u_scan_out_buf`` cells that mark the
+  chain ends after the chains were stitched. On chain 1 the last flop's Q
+  still reaches the scan-out multiplexer through a repair buffer; the other
+  chains were not traced, and no shift simulation ran on run 12.

@@ -122,6 +122,15 @@ The whole list, with causes, is in signoff/pending and runs/second_signoff.rst
   centre band, where the wiring leaves no room for the kit's 1.0 um fill.
 - Mutants over all modules: 23 of 30 caught against 26 (pending row, with
   the survivors in runs/bench.rst).
+- Scan on the routed database: flow/scan_sim.sh on run 12's 6_final.odb
+  stops before simulating, since its chain trace finds only three chain
+  ends. Five of the eight `u_scan_out_buf` buffers that mark the chain ends
+  were taken out by the resizer after stitching (the stitch holds their
+  output nets, not the cells); on chain 1 the last flop's Q still reaches
+  the scan-out multiplexer through a repair buffer (read in the database),
+  the other chains were not traced. Holding those cells in
+  flow/scan_stitch.tcl and tracing to the multiplexer are open; the chain
+  check on the placed database (`make check-scan`) passes.
 - Scan: the capture simulation on the final netlist (DR-9) and a capture
   simulation with skew between core_clk and vin_clk (SR-3) are not built or
   run.
