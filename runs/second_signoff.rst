@@ -121,8 +121,11 @@ Causes and next steps
 - The four func setup misses and the residual slew and capacitance came
   after the repair at global route; an ECO repair on the routed database
   (``make eco``) is the planned answer, not run on run 12.
-- GatPoly fill is denser since the run (flow/seal_fill.py); the metal
-  windows over the centre band are explained in signoff/pending.
+- GatPoly fill is denser since the run (flow/seal_fill.py): on run 12's GDS
+  filled again it reached 15.2%, and ``signoff run -D variant=run12 --only
+  drc`` on it passes GFil.g, leaving the M2Fil.h, M3Fil.h and M4Fil.h windows
+  (runs/excerpts/run12_drc_refill.txt). Those windows are explained in
+  signoff/pending.
 - flow/scan_sim.sh on run 12's 6_final.odb stopped at its chain trace: the
   resizer took out five of the eight ``u_scan_out_buf`` cells that mark the
   chain ends after the chains were stitched. On chain 1 the last flop's Q

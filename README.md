@@ -67,7 +67,7 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 | mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (pending, survivors listed), 17 of 20 | run 12 sign-off |
 | MBIST | all ten pass, a corrupted one flagged | pass on the RTL and the synthesised netlist; stuck bit flagged on u_bank6 and u_list0 | `make mbist-sim` |
 | IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | VDD 0.61%, VSS 0.68% at 119.1 mW (workload run, typical corner), static from the pads | run 12 sign-off |
-| DRC, LVS | clean | LVS clean; DRC open on fill: GatPoly 14.9% against 15% (denser since), Metal2 to Metal4 under 25% in 800 um windows over the centre band | run 12 sign-off |
+| DRC, LVS | clean | LVS clean; DRC open on fill: GatPoly 14.9% against 15% (passes after the refill, `--only drc`), Metal2 to Metal4 under 25% in 800 um windows over the centre band | run 12 sign-off |
 
 ## NUM_SLOTS
 
@@ -117,7 +117,8 @@ The whole list, with causes, is in signoff/pending and runs/second_signoff.rst
   stopped in incremental global routing (GRT-0183).
 - Clock slew: 65 register clock pins over 150 ps at typical, worst 559 ps
   (run 9: 217, 971 ps).
-- DRC: GatPoly fill 14.9% against 15% (denser fill since, being checked);
+- DRC: GatPoly fill 14.9% against 15% in the signed run; the denser fill
+  passes it (`--only drc` on run 12's refill, runs/excerpts/run12_drc_refill.txt).
   Metal2 to Metal4 coverage under 25% in up to seven 800 um windows over the
   centre band, where the wiring leaves no room for the kit's 1.0 um fill.
 - Mutants over all modules: 23 of 30 caught against 26 (pending row, with
