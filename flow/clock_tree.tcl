@@ -161,6 +161,140 @@ namespace eval clock_tree {
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 
+  proc centre { iterms } {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr { $x + [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] / [llength $iterms] }]
+      set y [expr { $y + [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]] / [llength $iterms] }]
+    }
+    return [list $x $y]
+  }
+
+  # the tree builder's buffers that a net drives
+  proc tree_loads { net } {
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] && [string match clkbuf_* [$inst getName]]
+           && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+
+  proc tree_driver { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]] } {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  # REGISTERS ON BRANCH BUFFERS
+  # The tree builder hangs a few registers straight on the buffers of the
+  # tree's upper levels: run 13b had 47 on 36 branch nets, one buffer ahead
+  # of the registers on leaf buffers and up to 1 mm from their buffer, and
+  # 34 register clock pins over the 150 ps clock slew limit, the worst
+  # (590 ps, u_list0/wdata_q[23]) on such a branch. The registers of each
+  # branch net get a leaf buffer of their own at their centre, of the same
+  # cell as the net's other buffers, so that they sit at a leaf's depth.
+  # Returns the number of leaf buffers added.
+  proc leaf_branch_registers {} {
+    variable registers
+    set block [ord::get_db_block]
+    set added 0
+    set branch_nets {}
+    foreach net [$block getNets] {
+      if { [tree_driver $net] eq "" || [tree_loads $net] == {} } {
+        continue
+      }
+      set found {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] && [dict exists $registers $iterm] } {
+          lappend found $iterm
+        }
+      }
+      if { $found != {} } {
+        lappend branch_nets [list $net $found]
+      }
+    }
+    foreach entry $branch_nets {
+      lassign $entry net found
+      set cell [[[lindex [tree_loads $net] 0] getInst] getMaster]
+      set pins {}
+      foreach iterm $found {
+        lappend pins [sta_pin $iterm]
+      }
+      insert_buffer -buffer_cell [$cell getName] -load_pins $pins -location [centre $found] \
+        -buffer_name clkbuf_branch_leaf_$added -net_name clknet_branch_leaf_$added
+      incr added
+    }
+    return $added
+  }
+
+  # ROOT FANOUT
+  # The Liberty fanout limit of 8 binds the tree too, and CTS_CLUSTER_SIZE
+  # binds only the leaves: run 13 built vin_clk with its root buffer driving
+  # 32 leaf buffers. Each tree net over the limit gets a level of buffers,
+  # its loads split in halves across their longer spread until each part
+  # holds no more than the limit. Returns the number of buffers added.
+  proc split_groups { iterms limit } {
+    if { [llength $iterms] <= $limit } {
+      return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr { [$box xMin] + [$box xMax] }] [expr { [$box yMin] + [$box yMax] }]]
+    }
+    set xs [lsort -real [lmap p $points { lindex $p 1 }]]
+    set ys [lsort -real [lmap p $points { lindex $p 2 }]]
+    set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+    set sorted [lmap p [lsort -real -index $axis $points] { lindex $p 0 }]
+    set half [expr { [llength $sorted] / 2 }]
+    return [concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+              [split_groups [lrange $sorted $half end] $limit]]
+  }
+
+  proc split_fanout { limit } {
+    set block [ord::get_db_block]
+    set added 0
+    set wide {}
+    foreach net [$block getNets] {
+      if { [tree_driver $net] eq "" } {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] > $limit } {
+        lappend wide [list $net $loads]
+      }
+    }
+    foreach entry $wide {
+      lassign $entry net loads
+      set cell [[[tree_driver $net] getInst] getMaster]
+      foreach group [split_groups $loads $limit] {
+        set pins {}
+        foreach iterm $group {
+          lappend pins [sta_pin $iterm]
+        }
+        insert_buffer -buffer_cell [$cell getName] -load_pins $pins -location [centre $group] \
+          -buffer_name clkbuf_split_$added -net_name clknet_split_$added
+        incr added
+      }
+      puts "[$net getName]: [llength $loads] loads split under [llength [split_groups $loads $limit]] buffers"
+    }
+    return $added
+  }
+
   # vin_clk and core_clk pulse with the same edges in scan shift and
   # capture, where the paths between them are timed with hold. The pad and
   # the short vin_clk tree gain less than the core tree from the slow to the

@@ -23,6 +23,15 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# TREE REPAIRS
+
+# Registers that the builder hung on branch buffers get leaf buffers, and
+# tree nets over the fanout limit a level of buffers (clock_tree.tcl).
+puts "Leaf buffers for registers on branch buffers: [clock_tree::leaf_branch_registers]"
+puts "Buffers under tree nets over the fanout limit: [clock_tree::split_fanout 8]"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # CLOCK GATES
 
 # Each gate first moves next to what its gated clock drives (clock_tree.tcl).
@@ -237,6 +246,133 @@ while { 1 } {
   incr reset_delays
   estimate_parasitics -placement
 }
+
+# FALLING-EDGE REGISTERS' TEST RESET
+
+# The registers on core_clk's falling edge have half a capture period
+# after the tester's edge, less the 16 ns input budget, for their recovery:
+# behind the delay cells above, run 13b missed it by 0.10 ns at
+# u_pointer_fall/stage1[0] at the slow corner. Their removal is checked
+# against the falling edge half a period before, so they need no delay.
+# Each synchroniser's output gates from its test input on are copied with
+# the undelayed test reset in place of the delayed one, and the copy's
+# output resets that synchroniser's falling-edge registers. The copy has
+# the function of the original.
+proc reset_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc reset_root { net } {
+  while { 1 } {
+    set driver [reset_driver $net]
+    if { $driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set falling_reset_pins {}
+foreach inst [$block getInsts] {
+  if { [regexp {\$_DFFE?_N} [$inst getName]] } {
+    set pin [$inst findITerm RESET_B]
+    if { $pin ne "NULL" && [$pin getNet] ne "NULL" } {
+      lappend falling_reset_pins $pin
+    }
+  }
+}
+set falling_moved 0
+foreach pin $reset_pins {
+  set test_pin [sta::sta_to_db_pin $pin]
+  set first [$test_pin getInst]
+  set prefix [file dirname [$first getName]]
+  # the synchroniser's gates from the test input to its output, in order
+  set path [list $first]
+  set inst $first
+  while { 1 } {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set output [$iterm getNet]
+      }
+    }
+    set next ""
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if { ![$iterm isOutputSignal] && [file dirname [$load getName]] eq $prefix
+           && ![string match {*$_DFF*} [$load getName]] } {
+        set next $load
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    lappend path $next
+    set inst $next
+  }
+  set sync_output $output
+  set loads {}
+  foreach reset_pin $falling_reset_pins {
+    if { [reset_root [$reset_pin getNet]] eq $sync_output } {
+      lappend loads $reset_pin
+    }
+  }
+  if { $loads == {} } {
+    continue
+  }
+  set copies [dict create]
+  foreach inst $path {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_fall]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set copy_pin [$copy findITerm [[$iterm getMTerm] getName]]
+      if { [$iterm isOutputSignal] } {
+        set copy_net [odb::dbNet_create $block [$inst getName]_fall_net]
+        $copy_pin connect $copy_net
+        dict set copies $net $copy_net
+      } elseif { $iterm eq $test_pin } {
+        $copy_pin connect $reset_pad_net
+      } elseif { [dict exists $copies $net] } {
+        $copy_pin connect [dict get $copies $net]
+      } else {
+        $copy_pin connect $net
+      }
+    }
+  }
+  set branch [dict get $copies $sync_output]
+  set old_nets {}
+  foreach reset_pin $loads {
+    lappend old_nets [$reset_pin getNet]
+    $reset_pin disconnect
+    $reset_pin connect $branch
+    incr falling_moved
+  }
+  # buffers of the old reset tree left without a load go
+  foreach net [lsort -unique $old_nets] {
+    while { $net ne $sync_output && [llength [$net getITerms]] == 1 } {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      if { ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
+        break
+      }
+      set next [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+  puts "Test reset: [llength $loads] falling-edge registers reset from an undelayed copy of [join [lmap i $path { $i getName }] {, }]"
+}
+global_connect
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 

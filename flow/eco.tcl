@@ -88,9 +88,77 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
+# The antenna diodes count as loads here, and repair_design found 58 nets
+# over the Liberty fanout limit on run 13b, where sign-off found only the
+# vin_clk root. The nets that it added for them have no parasitics in this
+# session (EST-0027), so it drove them with sg13g2_buf_1 cells across up to
+# 1 mm: run13b_eco's worst capacitance misses (u_core/fanout27953, 451 fF)
+# and 11 of its slew misses. Fanout is left to sign-off's own check here,
+# which still judges it on the ECO's result.
+set_max_fanout 1000 [current_design]
 # Nets that repair adds or changes have only estimated parasitics, so the
 # electrical repair keeps the margins of the repair at global route.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# repair_design left u_list0/men_q's D at 3.11 ns on run 13b (an o21ai_1
+# driving 320 um, slew read from sign-off's extraction). Each driver of a
+# pin still over the slew or capacitance limit on an extracted net gets
+# sg13g2_buf_4 behind it, or becomes sg13g2_buf_4 if it is a smaller
+# buffer; pads and clock nets are left alone.
+proc eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend names [lindex [split [string trim $line]] 0]
+    }
+  }
+  return [lsort -unique $names]
+}
+set eco_drivers [dict create]
+foreach name [eco_violators] {
+  set inst_name [string map {[ \\[ ] \\]} [file dirname $name]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    puts "eco: no instance for violator $name"
+    continue
+  }
+  set iterm [$inst findITerm [file tail $name]]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  set net [$iterm getNet]
+  if { [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] } {
+      set master [[$driver getInst] getMaster]
+      if { ![$master isBlock] && ![string match sg13g2_IOPad* [$master getName]] } {
+        dict set eco_drivers [[$driver getInst] getName] $driver
+      }
+    }
+  }
+}
+set eco_buffered 0
+dict for {name driver} $eco_drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sg13g2_buf_[12]$} $master] } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    puts "eco: $name from $master to sg13g2_buf_4"
+  } elseif { ![regexp {^sg13g2_buf_} $master] } {
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$driver getNet] getName]] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_drive_$eco_buffered -net_name eco_drive_${eco_buffered}_net
+    puts "eco: sg13g2_buf_4 behind $name ($master)"
+    incr eco_buffered
+  }
+}
 # A removed buffer would leave its merged net with the old wires of one
 # half, so repair only sizes and adds cells here.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose

@@ -32,6 +32,15 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -match_cell_footprint -v
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 3 -match_cell_footprint -verbose
 grt_reroute congestion_post_repair_timing.rpt
 
+# Timing repair sizes cells down and adds hold buffers after the electrical
+# repair above: run 13 left this stage with 25 slew and 25 capacitance
+# misses, and its routed sign-off had u_list0/men_q's D at 3.11 ns against
+# 2.51 ns, behind an o21ai_1 320 um away. The electrical repair runs again.
+estimate_parasitics -global_routing
+puts "max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+grt_reroute congestion_post_repair_design2.rpt
+
 # ANTENNAS
 repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
 check_placement -verbose
