@@ -129,7 +129,7 @@ mbist-sim:
 	flow/mbist_sim.sh --expect-fail
 
 # Static IR drop of each MBIST group at 1.25 times its power, the bench's
-# workload the same way for reference, and group 0 at four times core speed,
+# workload the same way for reference, and group 0 at eight times core speed,
 # which must fail. The four solves run side by side.
 MBIST_ACTIVITY = $(or $(BUILD_DIR),build/sim)/mbist/$(FLOW_VARIANT)
 MBIST_DROP_LOG = $(ORFS_LOGS)/mbist_drop

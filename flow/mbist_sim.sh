@@ -110,7 +110,7 @@ fi
 # ACTIVITY
 
 # One clean run per group, stopped after a window of its activity, and the
-# drop check's bad case, group 0 with the core clock four times faster. The
+# drop check's bad case, group 0 with the core clock eight times faster. The
 # bench's workload run on the same netlist, with every slot blending on
 # every tile, gives the functional load that the supply drop is compared
 # with. Icarus cannot compile that bench, so Verilator runs it, with cell and
