@@ -151,7 +151,10 @@ full load is 1.6% at full load, so both rails stay under half of it. The
 activity comes from a simulation without cell delays, so glitch power is
 not included.
 
-MBIST power on run 12 is 114.1 mW for the core in either group at the typical corner, against 97.7 mW for the workload by the same script (``make mbist-drop``, doc/review.rst DR-10).
+MBIST power on run13b_eco is 104.5 mW for the core in either group at the
+typical corner, against 88.2 mW for the workload by the same script
+(``make mbist-drop``). At 1.25 times that power the worst group drops VSS by
+1.01% and VDD by 0.84% (doc/review.rst, DR-10).
 
 MBIST tests the ten macros in two groups of five, because all ten at once
 would draw about 53 mW more than the full-load workload (design review

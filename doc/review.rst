@@ -54,10 +54,13 @@ and what that test or run shows now. A bench run is one run of
        the bad case (both clocks pulsed) fails as it must
    * - DR-10
      - ``flow/mbist_drop.tcl`` (``make mbist-drop``) on the routed database
-     - fails on run 12 by a hair: at 1.25 times the MBIST power (142.7 mW)
-       group 1 drops VSS by 2.02% against 2% (group 0 1.97%, VDD 1.65%);
-       the same script reads 1.91% for the functional workload where the
-       sign-off's own grid check gives 0.68%, a difference not yet found
+     - passes on run13b_eco: at 1.25 times the MBIST power (130.7 mW)
+       group 1 drops VSS by 1.01% and VDD by 0.84% (group 0 0.97% and
+       0.84%); the workload reads 0.85% on VSS; group 0 at eight times core
+       speed fails (3.04%) as it must. Run 12's 2.02% counted the power
+       twice, since the grid solver adds each cell's Liberty power to the
+       power set per instance; the grid is now solved in a session without
+       Liberty
    * - SR-1
      - bench run ``video``
      - latency equal over restarts at both phases, with and without

@@ -255,6 +255,19 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# ANTENNAS
+
+# The nets routed again here get no diodes from the flow's antenna repair:
+# run13b_eco broke the antenna rule on 22 nets in sign-off (ratio up to 505,
+# rst_n_in on Metal3), where the flow's own database had passed it.
+set antenna_round 0
+while { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$antenna_round.log] > 0 && $antenna_round < 3 } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_round
+}
+puts "eco: antenna repair rounds $antenna_round"
+
 # The placer's grid predates the decap cells put back, so it is read again,
 # with every cell held where it is, before the fillers go in.
 set firmed {}
