@@ -88,17 +88,23 @@ foreach net [$block getNets] {
   }
 }
 global_route -start_incremental
-# The antenna diodes count as loads here, and repair_design found 58 nets
-# over the Liberty fanout limit on run 13b, where sign-off found only the
-# vin_clk root. The nets that it added for them have no parasitics in this
-# session (EST-0027), so it drove them with sg13g2_buf_1 cells across up to
-# 1 mm: run13b_eco's worst capacitance misses (u_core/fanout27953, 451 fF)
-# and 11 of its slew misses. Fanout is left to sign-off's own check here,
-# which still judges it on the ECO's result.
-set_max_fanout 1000 [current_design]
 # Nets that repair adds or changes have only estimated parasitics, so the
 # electrical repair keeps the margins of the repair at global route.
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# The antenna diodes count as loads here, and repair_design splits about 60
+# nets for fanout. The nets that it adds have no parasitics in this session
+# (EST-0027), so it drives them with sg13g2_buf_1 cells across up to 1 mm:
+# on run 13b's ECO trials the worst capacitance misses (fanout27963,
+# 466 fF) were such buffers. Its new buffers are made sg13g2_buf_4.
+set new_buffers 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $old_masters [$inst getName]] && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr new_buffers
+  }
+}
+puts "eco: $new_buffers new buffers of the electrical repair made sg13g2_buf_4"
 
 # repair_design left u_list0/men_q's D at 3.11 ns on run 13b (an o21ai_1
 # driving 320 um, slew read from sign-off's extraction). Each driver of a
