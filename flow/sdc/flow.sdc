@@ -82,6 +82,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     # Every other port has the same 0 ns minimum in shift and capture, and
     # the video inputs reach the vin_clk registers, which the tester clocks
     # with core_clk's edges; run 12's ECO left vin_hsync 0.90 ns short of hold
-    # there at slow with func's 1 ns. The maximum stays as above.
-    set_input_delay -clock vin_clk -min 0.0 [get_ports {vin_rgb* vin_de vin_hsync vin_vsync}]
+    # there at slow with func's 1 ns. The maximum stays as above. Without
+    # -add_delay this would drop the core_clk minimum set just above: run
+    # 14 then left the scan inputs 2.17 ns short of hold at slow.
+    set_input_delay -clock vin_clk -min 0.0 -add_delay [get_ports {vin_rgb* vin_de vin_hsync vin_vsync}]
 }
