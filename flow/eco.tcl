@@ -165,6 +165,62 @@ dict for {name driver} $eco_drivers {
     incr eco_buffered
   }
 }
+# TCK LEAF BUFFERS
+
+# The tree builder left the tck tree's leaf buffers up to 780 um from the
+# TAP's registers, and run14_eco had 32 of them over the 150 ps clock slew
+# limit at typical (322 ps at u_tap/ir_shift[3]). Each leaf buffer of tck
+# that stands more than 150 um from the centre of its loads moves there.
+# tck runs at 20 MHz, and the TAP's registers all hang on these leaves, so
+# their skew against each other changes little.
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_*tck_in [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [string match clkbuf_* [[$iterm getInst] getName]] } {
+      set leaf 0
+      break
+    }
+    # the tree's dummy loads go with their buffer
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { !$leaf || $xs == {} } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$box getDX] / 2 }]
+  set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$box getDY] / 2 }]
+  set distance [expr { double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu }]
+  if { $distance > 150 } {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+      $dummy setPlacementStatus PLACED
+    }
+    puts [format "eco: %s moved %.0f um to its loads" [$inst getName] $distance]
+    incr moved_leaves
+  }
+}
+puts "eco: $moved_leaves tck leaf buffers moved"
+
 # A removed buffer would leave its merged net with the old wires of one
 # half, so repair only sizes and adds cells here.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
