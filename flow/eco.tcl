@@ -209,11 +209,11 @@ foreach inst [$block getInsts] {
   set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$box getDY] / 2 }]
   set distance [expr { double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu }]
   if { $distance > 150 } {
-    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
     foreach dummy $dummies {
-      $dummy setLocation $x $y
       $dummy setPlacementStatus PLACED
+      $dummy setLocation $x $y
     }
     puts [format "eco: %s moved %.0f um to its loads" [$inst getName] $distance]
     incr moved_leaves
