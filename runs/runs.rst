@@ -143,6 +143,61 @@ DRC wait for the tree and the router.
      - 0 (router); sign-off drc: fill windows, GatPoly 14.9%
      - 1.335
      - 53.9% routed
+   * - 13
+     - third_signoff.rst
+     - detailed route, stopped in its antenna rounds
+     - 54,136
+     - not measured
+     - not measured
+     - 1,867 buffers after the tree
+     - 0
+     - 74 Metal2 spacing faults for three rounds, then 0 (router)
+     - not recorded
+     - not recorded
+   * - 13b
+     - third_signoff.rst
+     - GDS (run 13 routed again from global route); timing, electrical and clock checks only
+     - 54,136
+     - +0.178 (sign-off, func, slow); -0.106 recovery in shift and capture
+     - not recorded
+     - -0.205 func slow; -0.85 shift (video inputs)
+     - 0
+     - 0 (router)
+     - 1.298
+     - 53.0% routed
+   * - 13b ECO
+     - fourth_signoff.rst
+     - ECO and whole sign-off (SIGNOFF FAIL, 25 pass; antenna fails)
+     - 54,136
+     - +0.194 (sign-off, func, slow); -0.099 recovery in shift and capture
+     - -0.099 (recovery)
+     - +0.042
+     - 0
+     - 0 (sign-off drc on the new fill)
+     - 1.299
+     - 53.1% routed
+   * - 14
+     - fourth_signoff.rst
+     - make signoff from a clean checkout: GDS, ECO, whole sign-off (SIGNOFF FAIL, 25 pass)
+     - 54,136
+     - +0.233 (sign-off, func, slow)
+     - 0 (setup); hold -7.65 in shift
+     - -2.17 shift and capture (scan inputs, flow SDC fault)
+     - 0
+     - 0 (sign-off drc)
+     - 1.293
+     - 52.9% routed
+   * - 14 ECO 3
+     - fourth_signoff.rst
+     - ECO again on run 14 with the fixed SDC, whole sign-off
+     - 54,136
+     - +0.230 (sign-off, func, slow)
+     - 0
+     - +0.039
+     - 0
+     - see fourth_signoff.rst
+     - see fourth_signoff.rst
+     - see fourth_signoff.rst
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
