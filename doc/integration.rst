@@ -135,14 +135,11 @@ Power and IR drop
      - value
      - source
    * - core power at full load
-     - 119.1 mW
-     - run 12 sign-off, workload bench run, typical corner
-   * - static IR drop on VDD at full load
-     - 0.61%
-     - run 12 sign-off
-   * - static IR drop on VSS at full load
-     - 0.68%
-     - run 12 sign-off
+     - 110.5 mW
+     - run 14 sign-off, workload bench run, typical corner
+   * - static IR drop at full load, worse rail
+     - 0.62%
+     - run 14 sign-off
 
 Full load is every slot blending on every tile with the binner running. The
 drop is computed from the supply pads, whose own current is left out, and
@@ -151,10 +148,10 @@ full load is 1.6% at full load, so both rails stay under half of it. The
 activity comes from a simulation without cell delays, so glitch power is
 not included.
 
-MBIST power on run13b_eco is 104.5 mW for the core in either group at the
-typical corner, against 88.2 mW for the workload by the same script
+MBIST power on run 14 is 105.2 mW for the core in either group at the
+typical corner, against 88.9 mW for the workload by the same script
 (``make mbist-drop``). At 1.25 times that power the worst group drops VSS by
-1.01% and VDD by 0.84% (doc/review.rst, DR-10).
+1.02% and VDD by 0.89% (doc/review.rst, DR-10).
 
 MBIST tests the ten macros in two groups of five, because all ten at once
 would draw about 53 mW more than the full-load workload (design review
@@ -169,27 +166,13 @@ Scan shares video pins: ``scan_in[7:0]`` on ``vin_rgb[7:0]``, ``scan_en`` on
 SCAN instruction, so a board that never drives the TAP sees them as video
 pins.
 
-Open as of run 12
+Open as of run 14
 =================
 
-The chip is not signed off. Run 12's sign-off (commit 3f32f96) left these
-items open, listed with their causes in signoff/pending and in the README:
+The chip is not signed off. On run14_eco3, the ECO of run 14, setup, hold,
+recovery and removal are met in every mode and corner, and slew,
+capacitance, fanout and clock slew have no miss. One item stays open, listed
+in signoff/pending and in the README:
 
-* Setup in func at the slow corner misses by up to 0.23 ns on four paths
-  into u_bank1's address register.
-* In shift and capture the scan inputs miss hold by up to 2.81 ns and the
-  test reset misses removal by up to 2.35 ns, and in capture the scan enable
-  misses setup into one falling-edge flop by 3.37 ns. The drive point in
-  doc/test_procedures.rst keeps clear of all three at 25 MHz.
-* Hold in func and mbist misses by 0.03 ns at the fast corner on two paths
-  into u_list1.
-* 16 core pins exceed the slew limit (3.05 ns worst) and 19 exceed 300 fF,
-  and 65 register clock pins exceed 150 ps of slew at the typical corner.
-  ``tdo`` and ``spi_miso`` saw 10.25 pF at the 10 pF board load used then.
-* Fill is short in up to seven 800 um windows of Metal2 to Metal4 over the
-  centre band. GatPoly fill passes after the refill.
-* Mutant testing catches 23 of 30 mutants against the 26 required.
-* No scan shift simulation has run on run 12's routed database, and the
-  scan capture simulation and the simulation with skew between the clock
-  pins are not built.
-* The MBIST power and drop analysis is pending.
+* The net ``rst_n_in`` breaks the antenna rule on Metal2 at the ECO's
+  repair buffer ``fanout27564`` (ratio 556 against 200).
