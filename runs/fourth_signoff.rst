@@ -235,5 +235,18 @@ runs/excerpts/run14_eco3_worst_paths.txt):
 
 The antenna miss is a net that the ECO routed again; its repair rounds
 stopped at their limit of three with one net left in the flow's own check
-as well. It stands in signoff/pending. The whole sign-off on run14_eco3
-(``make signoff-checks FLOW_VARIANT=run14_eco3``) is recorded below.
+as well. It stands in signoff/pending.
+
+The whole sign-off on run14_eco3 (``make signoff-checks
+FLOW_VARIANT=run14_eco3``, 17:20 to 18:29 UTC, summary in
+runs/excerpts/run14_eco3_signoff_summary.txt, figures in runs/signoff.csv)
+gave SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, gate-level
+simulation, equivalence, crossings and every timing, electrical and clock
+check among them, and the antenna net above is the one open item. The lock
+check read N/A in the clone, which has no lock folder beside it;
+``signoff lock`` passes in the project. Every own check passes:
+utilization 53.0%, scan wire 3.64%, the chain check and the shift
+simulation on all eight chains, the capture simulation, the four-state
+reset check, the MBIST simulation and the MBIST drop (group 1 1.02% on
+VSS; the eight-times case fails at 3.16%), each bad case failing as it
+must.

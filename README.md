@@ -14,7 +14,8 @@ The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
-**The chip is not signed off.** One antenna rule miss is open: the net
+**The chip is not signed off.** The whole sign-off on run14_eco3 gives
+SIGNOFF OPEN with 27 checks passing. One antenna rule miss is open: the net
 ``rst_n_in`` at an ECO repair buffer (ratio 556 against 200), listed in
 signoff/pending. The closing run is run 14, one `make signoff` from a
 clean checkout of commit bb032f3 (runs/fourth_signoff.rst). Its sign-off
@@ -25,8 +26,8 @@ from the last commit rebuilds from synthesis and has not been run.
 
 The hand-off views (`make handoff`) come from run14_eco3's database
 (build/flow/results/ihp-sg13g2/crombec/run14_eco3, commit 84a4641).
-Continuous integration (`.ci/run`, `make check`) took about 15 minutes on
-this machine.
+Continuous integration (`.ci/run`, `make check`) took 20.5 minutes on
+this machine with a sign-off running beside it (a clean clone, empty HOME).
 
 ## Test command
 
