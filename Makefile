@@ -86,21 +86,32 @@ eco:
 
 # HAND-OFF VIEWS
 
-# GDS with seal ring and fill, netlist, SPEF, per-mode SDC, and the chip's
-# abstract LEF and Liberty. Each corner's Liberty is written in a session of
-# its own, since with both corners loaded the fast view takes the slow
-# corner's delays.
+# GDS with seal ring and fill, netlist, SPEF and Liberty per corner, SDC per
+# mode, and the chip's abstract LEF. The SPEF files are sign-off's own
+# extraction of the database (signoff run --only parasitics); each corner's
+# Liberty is written in a session of its own from its SPEF, since with
+# several corners loaded the fast view takes the slow corner's delays.
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_MODES = func shift capture mbist
+HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_SPEF_DIR = $(CURDIR)/build/signoff/$(FLOW_VARIANT)_handoff_parasitics/parasitics
 
 .PHONY: handoff
 handoff: $(CHIP_GDS)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner > $(ORFS_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
-		cp $(ORFS_RESULTS)/crombec_top_$$corner.lib $(HANDOFF_DIR)/ || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
+		--out build/signoff/$(FLOW_VARIANT)_handoff_parasitics > $(ORFS_LOGS)/handoff_parasitics.log 2>&1 \
+		|| (tail -5 $(ORFS_LOGS)/handoff_parasitics.log; exit 1)
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%%:*}; name=$${pair##*:}; \
+		test -s $(HANDOFF_SPEF_DIR)/$$name.spef || { echo "handoff: no SPEF for $$name"; exit 1; }; \
+		cp $(HANDOFF_SPEF_DIR)/$$name.spef $(HANDOFF_DIR)/crombec_top_$$corner.spef || exit 1; \
+		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$$name.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_lib.tcl RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
+		test -s $(HANDOFF_DIR)/crombec_top_$$corner.lib || { echo "handoff: no Liberty for $$corner"; exit 1; }; \
 	done
-	cp $(ORFS_RESULTS)/crombec_top.lef $(HANDOFF_DIR)/
+	test -s $(HANDOFF_DIR)/crombec_top.lef
 	for mode in $(HANDOFF_MODES); do \
 		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) PROJECT_DIR=$(CURDIR) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || exit 1; \
@@ -108,7 +119,6 @@ handoff: $(CHIP_GDS)
 	done
 	cp $(CHIP_GDS) $(HANDOFF_DIR)/crombec_top.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/crombec_top.v
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/crombec_top.spef
 	ls -l $(HANDOFF_DIR)
 
 # NETLIST SIMULATIONS ON THE ROUTED CHIP
