@@ -322,9 +322,102 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_ite
 # The nets routed again here get no diodes from the flow's antenna repair:
 # run13b_eco broke the antenna rule on 22 nets in sign-off (ratio up to 505,
 # rst_n_in on Metal3), where the flow's own database had passed it.
+#
+# The kit's pad abstract gives an input pad's p2c pin no diffusion area, so
+# the whole wire from the pad to its first gates counts against them. On
+# run14_eco3, rst_n_in ran 870 um on Metal2 from its pad to the ECO's
+# fanout buffer fanout27564, and the diodes that repair_antennas put beside
+# that buffer in three rounds were joined to the wire only on Metal3 (ratio
+# 556 on Metal2 against 200). A pad net that breaks the rule therefore gets
+# sg13g2_buf_4 at the pad, so that the long wire hangs on the buffer's
+# output diffusion and the pad's own wire stays a few microns long. The
+# other nets get diodes from repair_antennas as before (run14_eco3: 15 nets
+# to 1). On run14_eco3's database, repair_antennas -jumper_only changed
+# nothing on rst_n_in, and -iterations 3 -ratio_margin 30 added a diode and
+# two jumpers that the detailed router then left with 18 routing faults.
+proc antenna_net_names { report } {
+  set names {}
+  set f [open $report]
+  while { [gets $f line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> name] } {
+      lappend names $name
+    }
+  }
+  close $f
+  return [lsort -unique $names]
+}
+
+proc clamp { value low high } {
+  return [expr { min(max($value, $low), $high) }]
+}
+
+proc buffer_pad_net { net driver } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [$driver getBBox]
+  set inset [expr { 5 * $dbu }]
+  set x [clamp [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { [$core xMin] + $inset }] [expr { [$core xMax] - $inset }]]
+  set y [clamp [expr { ([$box yMin] + [$box yMax]) / 2 }] [expr { [$core yMin] + $inset }] [expr { [$core yMax] - $inset }]]
+  # decap cells near that point make room; they are not put back
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_decap_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set b [$inst getBBox]
+    if { [$b xMax] > $x - 10 * $dbu && [$b xMin] < $x + 10 * $dbu
+         && [$b yMax] > $y - 4 * $dbu && [$b yMin] < $y + 4 * $dbu } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  set name [$net getName]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_pad_buffer -net_name eco_pad_net
+  set buffer [[[$block findNet $name] getFirstOutput] getInst]
+  puts [format "eco: %s gets %s at the pad (%.1f, %.1f), %d decap cells removed" \
+    $name [$buffer getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $removed]
+  return $buffer
+}
+
 set antenna_round 0
-while { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$antenna_round.log] > 0 && $antenna_round < 3 } {
-  repair_antennas
+while { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$antenna_round.log] > 0 && $antenna_round < 4 } {
+  set pad_nets {}
+  foreach name [antenna_net_names $::env(REPORTS_DIR)/eco_antennas_$antenna_round.log] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match sg13g2_IOPadIn [[[$iterm getInst] getMaster] getName]] } {
+        lappend pad_nets [list $net $iterm]
+      }
+    }
+  }
+  if { $pad_nets ne {} } {
+    global_route -start_incremental -allow_congestion
+    set pad_buffers {}
+    foreach pair $pad_nets {
+      lappend pad_buffers [buffer_pad_net {*}$pair]
+    }
+    set firmed {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $pad_buffers $inst] < 0 } {
+        $inst setPlacementStatus FIRM
+        lappend firmed $inst
+      }
+    }
+    detailed_placement
+    foreach inst $firmed {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -allow_congestion
+  } else {
+    repair_antennas
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_round
 }
