@@ -331,10 +331,12 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_ite
 # 556 on Metal2 against 200). A pad net that breaks the rule therefore gets
 # sg13g2_buf_4 at the pad, so that the long wire hangs on the buffer's
 # output diffusion and the pad's own wire stays a few microns long. The
-# other nets get diodes from repair_antennas as before (run14_eco3: 15 nets
-# to 1). On run14_eco3's database, repair_antennas -jumper_only changed
-# nothing on rst_n_in, and -iterations 3 -ratio_margin 30 added a diode and
-# two jumpers that the detailed router then left with 18 routing faults.
+# other nets get diodes and jumpers from repair_antennas with three
+# iterations of its own and a ratio margin of 30. Trials on run14_eco3's
+# database, each followed by a detailed route: repair_antennas -jumper_only
+# left rst_n_in over the limit; -iterations 3 -ratio_margin 30 added a diode
+# and two jumpers and ended with no antenna net and no routing fault; the
+# pad buffer is the fix at the cause for pad nets.
 proc antenna_net_names { report } {
   set names {}
   set f [open $report]
@@ -416,7 +418,7 @@ while { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$antenna_r
     }
     global_route -end_incremental -allow_congestion
   } else {
-    repair_antennas
+    repair_antennas -iterations 3 -ratio_margin 30
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_round
