@@ -84,6 +84,35 @@ eco:
 	$(ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ECO_VARIANT)
 
+# The ECO's last antenna and load misses, read from sign-off's extraction of
+# its database: diodes under the gates' columns and the next cell size for
+# drivers over their limits (flow/eco_antenna.tcl), on a variant of its own.
+ANTENNA_BASE ?= $(FLOW_VARIANT)_eco
+ANTENNA_VARIANT ?= $(ANTENNA_BASE)_ant
+ANTENNA_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(ANTENNA_BASE)
+ANTENNA_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(ANTENNA_VARIANT)
+ANTENNA_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(ANTENNA_VARIANT)
+ANTENNA_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(ANTENNA_VARIANT)
+
+.PHONY: eco-antenna
+eco-antenna:
+	mkdir -p $(ANTENNA_RESULTS) $(ANTENNA_LOGS) $(ANTENNA_REPORTS)
+	cp $(ANTENNA_SOURCE)/6_1_fill.odb $(ANTENNA_RESULTS)/6_0_eco_in.odb
+	cp $(ANTENNA_SOURCE)/6_1_fill.sdc $(ANTENNA_RESULTS)/6_0_eco_in.sdc
+	cp $(ANTENNA_SOURCE)/1_2_yosys.v $(ANTENNA_SOURCE)/1_synth.sdc $(ANTENNA_RESULTS)/
+	cp $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(ANTENNA_BASE)/scan_chains.rpt $(ANTENNA_REPORTS)/
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ANTENNA_BASE) --only parasitics -j $(NUM_CORES) \
+		--out build/signoff/$(ANTENNA_BASE)_parasitics > $(ANTENNA_LOGS)/6_0_parasitics.log 2>&1 \
+		|| (tail -5 $(ANTENNA_LOGS)/6_0_parasitics.log; exit 1)
+	ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(ANTENNA_BASE)_parasitics/parasitics \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_VARIANT) NUM_CORES=$(NUM_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco_antenna > /dev/null
+	grep "^eco antenna" $(ANTENNA_LOGS)/6_0_eco_antenna.log
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ANTENNA_VARIANT)
+
 # HAND-OFF VIEWS
 
 # GDS with seal ring and fill, netlist, SPEF and Liberty per corner, SDC per
@@ -163,18 +192,20 @@ mbist-drop:
 
 # SIGN-OFF RUN
 
-# make signoff builds the chip to GDS from this checkout, applies the ECO on
-# the routed database, and runs the sign-off command with --record and the
-# project's own checks on the ECO's database, side by side. It fails when
+# make signoff builds the chip to GDS from this checkout, applies the ECO and
+# then the last antenna and load ECO on the routed database, and runs the
+# sign-off command with --record and the project's own checks on the last
+# ECO's database, side by side. It fails when
 # any of them fails; every check runs, so that one run reports them all.
 SIGNOFF_CORES ?= 11
-SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco
+SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant
 OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop
 
 .PHONY: signoff signoff-checks scan-check-routed xcheck-netlist
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final gds
-	$(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_VARIANT) ECO_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory eco-antenna ANTENNA_BASE=$(FLOW_VARIANT)_eco ANTENNA_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
 signoff-checks:

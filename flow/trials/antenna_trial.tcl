@@ -23,6 +23,73 @@ puts "trial: antenna nets before [check_antennas -report_file $::env(REPORTS_DIR
 set mode $::env(ANT_MODE)
 if { $mode eq "jumper" } {
   repair_antennas -jumper_only -iterations 3
+} elseif { $mode eq "column" } {
+  # A diode beside a gate joins a vertical Metal2 trunk only through a
+  # horizontal jog, which the router puts on Metal3, so on Metal2 it
+  # protects nothing. Here each input pin of the net gets a diode in the
+  # row above or below whose pin lies under the gate pin's column, so that
+  # the trunk can reach it straight down on Metal2.
+  global_route -start_incremental -allow_congestion
+  set net [$block findNet $::env(ANT_NET)]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set x_origin [[[lindex [$block getRows] 0] getBBox] xMin]
+  set site 480
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [string match sg13g2_antennanp [[$inst getMaster] getName]] } { continue }
+    set pb [$iterm getBBox]
+    set px [expr { ([$pb xMin] + [$pb xMax]) / 2 }]
+    # diode origin on the site grid with its pin (0.38 to 1.05 um) over px
+    set x0 [expr { $x_origin + $site * int(ceil(double($px - 1050 - $x_origin) / $site)) }]
+    set y_gate [lindex [$inst getLocation] 1]
+    set placed 0
+    foreach dy {3780 -3780 7560 -7560} {
+      set y0 [expr { $y_gate + $dy }]
+      set x1 [expr { $x0 + [$master getWidth] }]
+      set blockers {}
+      set blocked 0
+      foreach other [$block getInsts] {
+        set ob [$other getBBox]
+        if { [$ob yMin] == $y0 && [$ob xMin] < $x1 && [$ob xMax] > $x0 } {
+          if { [regexp {^sg13g2_(decap|fill)_} [[$other getMaster] getName]] } {
+            lappend blockers $other
+          } else {
+            set blocked 1
+          }
+        }
+      }
+      if { $blocked } { continue }
+      foreach other $blockers { odb::dbInst_destroy $other }
+      set row_orient [expr { (($y0 - [[[lindex [$block getRows] 0] getBBox] yMin]) / 3780) % 2 ? "MX" : "R0" }]
+      set diode [odb::dbInst_create $block $master column_diode_$count]
+      $diode setOrient $row_orient
+      $diode setLocation $x0 $y0
+      $diode setPlacementStatus FIRM
+      [$diode findITerm A] connect $net
+      puts "trial: [$diode getName] at $x0 $y0 ($row_orient) under [$inst getName]/[[$iterm getMTerm] getName] x=$px, [llength $blockers] fill cells removed"
+      incr count
+      set placed 1
+      break
+    }
+    if { !$placed } { puts "trial: no column site for [$inst getName]" }
+  }
+  global_connect
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental -allow_congestion
+} elseif { $mode eq "rejumper" } {
+  # the net's diodes go, its wire is routed again globally, and jumpers
+  # alone are tried on the fresh route
+  global_route -start_incremental -allow_congestion
+  set net [$block findNet $::env(ANT_NET)]
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]] } {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental -allow_congestion
+  repair_antennas -jumper_only -iterations 3
 } elseif { $mode eq "margin" } {
   repair_antennas -ratio_margin 30 -iterations 3
 } elseif { $mode eq "padbuf" } {
