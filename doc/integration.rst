@@ -166,13 +166,17 @@ Scan shares video pins: ``scan_in[7:0]`` on ``vin_rgb[7:0]``, ``scan_en`` on
 SCAN instruction, so a board that never drives the TAP sees them as video
 pins.
 
-Open as of run 14
+Open as of run 15
 =================
 
-The chip is not signed off. On run14_eco3, the ECO of run 14, setup, hold,
-recovery and removal are met in every mode and corner, and slew,
-capacitance, fanout and clock slew have no miss. One item stays open, listed
-in signoff/pending and in the README:
+The chip is not signed off. On run15_eco_ant2, the last ECO of run 15,
+setup, hold, recovery and removal are met in every mode and corner, slew,
+capacitance, fanout and clock slew have no miss, and no net breaks the
+antenna rule. Its whole sign-off failed only on the pending row of the
+earlier antenna miss, which no longer matched a failure; the row is removed,
+and a whole sign-off without it has not been run (README, "Open").
 
-* The net ``rst_n_in`` breaks the antenna rule on Metal2 at the ECO's
-  repair buffer ``fanout27564`` (ratio 556 against 200).
+MBIST power and drop on run15_eco_ant2 (``make mbist-drop``): 105.2 mW for
+the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
+drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the
+same script.

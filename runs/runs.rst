@@ -198,6 +198,28 @@ DRC wait for the tree and the router.
      - see fourth_signoff.rst
      - see fourth_signoff.rst
      - see fourth_signoff.rst
+   * - 15
+     - fifth_signoff.rst
+     - make signoff (flow at a48c14f, ECO at 3acd29a): whole sign-off on run15_eco, SIGNOFF FAIL (antenna 1 net, capacitance 1 pin)
+     - 54,156
+     - sign-off slack passes
+     - 0
+     - sign-off slack passes
+     - 0
+     - 0 (sign-off drc)
+     - 1.294
+     - 53.0% routed
+   * - 15 ECO antenna
+     - fifth_signoff.rst
+     - make eco-antenna into run15_eco_ant2, whole sign-off: every check passes but the stale antenna pending row
+     - 54,156
+     - +0.200 (sign-off, func, slow)
+     - 0
+     - +0.045
+     - 0
+     - see fifth_signoff.rst
+     - 1.294
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

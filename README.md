@@ -8,26 +8,33 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Routed chip, run14_eco3 (Metal2 to Metal4)](runs/run14_eco3_layout.png)
+![Routed chip, run15_eco_ant2 (Metal2 to Metal4)](runs/run15_eco_ant2_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
-**The chip is not signed off.** The whole sign-off on run14_eco3 gives
-SIGNOFF OPEN with 27 checks passing. One antenna rule miss is open: the net
-``rst_n_in`` at an ECO repair buffer (ratio 556 against 200), listed in
-signoff/pending. The closing run is run 14, one `make signoff` from a
-clean checkout of commit bb032f3 (runs/fourth_signoff.rst). Its sign-off
-found a fault of the flow SDC that hid the scan inputs' hold, and the ECO
-was run again on run 14's routed database as run14_eco3 at commit 84a4641.
-The figures below are run14_eco3's unless a run is named. A `make signoff`
-from the last commit rebuilds from synthesis and has not been run.
+**The chip is not signed off.** The closing run is run 15
+(runs/fifth_signoff.rst): `make signoff FLOW_VARIANT=run15 NUM_CORES=12`
+in a clean clone (flow stages built at a48c14f, ECO at 3acd29a), then the
+last ECO `make eco-antenna` (commit 4c7f3f7) into run15_eco_ant2 and
+`make signoff-checks` on it. Its whole sign-off passes every check but one
+item: the pending row of the old antenna miss, which sign-off fails because
+nothing fails under it any more (the antenna rule itself passes). The row
+is removed in commit 7fdd2be, and `signoff run --only antenna` then passes
+on run15_eco_ant2; a whole sign-off with the row removed has not been run,
+so no run has given SIGNOFF PASS. The DRC result of that run is in
+runs/excerpts/run15_eco_ant2_signoff_summary.txt. Every own check passes on
+run15_eco_ant2. The figures below are run15_eco_ant2's unless a run is
+named.
 
-The hand-off views (`make handoff`) come from run14_eco3's database
-(build/flow/results/ihp-sg13g2/crombec/run14_eco3, commit 84a4641).
-Continuous integration (`.ci/run`, `make check`) took 20.5 minutes on
-this machine with a sign-off running beside it (a clean clone, empty HOME).
+The hand-off views (`make handoff`) come from run15_eco_ant2's database
+(build/flow/results/ihp-sg13g2/crombec/run15_eco_ant2, commit 7fdd2be):
+GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
+and Liberty for the slow, typical and fast corners.
+Continuous integration (`.ci/run`, `make check`) took 20.4 minutes on
+this machine on commit 4c7f3f7 (a clean clone, empty HOME), with two
+sign-off runs beside it.
 
 ## Test command
 
@@ -46,38 +53,39 @@ Other targets: `make synth floorplan place cts route final gds` (the flow,
 results under build/flow; `gds` adds the seal ring and fill), `make
 route-trial` (global route of the placement, to judge a floorplan), `make
 eco` (timing and electrical repair on the routed database, into the `eco`
-variant), `make handoff` (GDS, netlist, SPEF, per-mode SDC, abstract LEF and
-Liberty per corner under build/handoff), `make utilization` and `make
+variant), `make eco-antenna` (the last antenna and load repair on the ECO's
+database, into the `eco_ant` variant), `make handoff` (GDS, netlist, SPEF and
+Liberty per corner, per-mode SDC and abstract LEF under build/handoff), `make utilization` and `make
 scan-wire` (on the routed database), `make mbist-sim` (MBIST through the TAP
-with one macro corrupted), `make scan-sim`, `make capture-sim`, `make mbist-sim`, `make mbist-drop` (netlist simulations and the MBIST drop on the routed chip), `make signoff` (the chip, the ECO, the sign-off and the own checks).
+with one macro corrupted), `make scan-sim`, `make capture-sim`, `make mbist-sim`, `make mbist-drop` (netlist simulations and the MBIST drop on the routed chip), `make signoff` (the chip, both ECO stages, the sign-off and the own checks).
 The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 
 ## Targets
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.230 ns at slow in func (crossbar rotation into u_bank1) | run14_eco3, `--only` slack |
-| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run14_eco3 |
-| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.039 ns | run14_eco3 |
-| recovery and removal | test reset in shift and capture | met | run14_eco3 |
-| clock tree | skew and latency per clock | core_clk skew 0.507 ns slow, 0.354 fast on the rising-edge registers, mean 2.606 / 1.211 ns (budget 0.40 / 0.20, doc/plan.rst); vin_clk skew 0.013 ns; no clock pin over 150 ps at typical (worst 125 ps) | run 14 (6_final_clock.txt), run14_eco3 |
-| slew, capacitance, fanout | Liberty limits | no miss | run14_eco3 |
-| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run 14 sign-off |
-| utilization | 53% on the routed chip | 52.9% (1.293 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run 14, `make utilization` |
-| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run 14 |
+| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.200 ns at slow in func (crossbar rotation into u_bank1) | run15_eco_ant2 sign-off |
+| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run15_eco_ant2 sign-off |
+| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.045 ns (fast, func) | run15_eco_ant2 sign-off |
+| recovery and removal | test reset in shift and capture | met, worst +0.334 ns | run15_eco_ant2 sign-off |
+| clock tree | skew and latency per clock | core_clk skew 0.471 ns slow, 0.364 fast on the rising-edge registers, mean 2.621 / 1.217 ns (budget 0.40 / 0.20, doc/plan.rst); vin_clk skew 0.022 ns; clock slew passes | run15_eco_ant2 (6_final_clock.txt), sign-off clocks |
+| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run15_eco_ant2 sign-off |
+| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run15_eco_ant2 sign-off |
+| utilization | 53% on the routed chip | 53.0% (1.294 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run15_eco_ant2, `make utilization` |
+| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run15_eco_ant2 |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` |
-| size | about 32,000 cells, 6 to 8 slots | 54,136 logic cells at NUM_SLOTS = 6 (ceiling 64,000) | run 14 synthesis |
-| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run 14, `make scan-sim` |
-| scan wire | under 8% of signal wire | 3.60% | run 14, `make scan-wire` |
-| bench | every run passes | 16 of 16 on the RTL; 22 of 22 gate-level runs | run 14 sign-off |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | run 14 sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | run 14 sign-off |
-| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run 14, `make mbist-sim` |
-| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD (group 0 0.98%) | run 14, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.62% at 110.5 mW (workload, typical corner), static from the pads | run 14 sign-off |
-| DRC, LVS | clean | DRC and LVS pass | run 14 sign-off |
-| antenna | kit rule | 1 net open (rst_n_in, ratio 556) | run14_eco3 |
+| size | about 32,000 cells, 6 to 8 slots | 54,156 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run 15 synthesis, cell_count.txt |
+| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run15_eco_ant2, `make scan-sim` |
+| scan wire | under 8% of signal wire | 3.65% | run15_eco_ant2, `make scan-wire` |
+| bench | every run passes | 16 of 16 on the RTL; 22 of 22 gate-level runs | run15_eco_ant2 sign-off |
+| coverage | 90% of lines and branches | passes (3 of 3); 99.4% of lines, 99.3% of branches in run 14 | run15_eco_ant2 sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2); 26 of 30 and 19 of 20 in run 14 | run15_eco_ant2 sign-off |
+| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run15_eco_ant2, `make mbist-sim` |
+| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run15_eco_ant2, `make mbist-drop` |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | passes (2 of 2); 0.62% at 110.5 mW in run 14 | run15_eco_ant2 sign-off |
+| DRC, LVS | clean | LVS passes; DRC: see the summary excerpt | run15_eco_ant2 sign-off |
+| antenna | kit rule | no net over the rule; the stale pending row fails the whole run | run15_eco_ant2 sign-off, `--only antenna` after 7fdd2be |
 
 ## NUM_SLOTS
 
@@ -105,15 +113,22 @@ finding or a failing test.
 
 ## Open
 
-- Antenna: ``rst_n_in`` breaks the rule on Metal2 at the ECO's repair
-  buffer ``fanout27564`` (ratio 556). The ECO's antenna repair stopped at
-  its limit of three rounds with this net left (signoff/pending).
-- core_clk skew is 0.507 ns at slow against the plan's budget of 0.40 ns
-  (doc/plan.rst), with setup and hold met.
-- The tree stage leaves tck's leaf buffers up to 780 um from the TAP's
+- No run has given SIGNOFF PASS. The whole sign-off of run15_eco_ant2 failed
+  only on the pending row of the antenna miss, which no longer matched a
+  failure; the row is removed and the antenna group passes alone, but the
+  whole run has not been repeated.
+- core_clk skew is 0.471 ns at slow against the plan's budget of 0.40 ns
+  (doc/plan.rst), with setup and hold met. Three attempts, each at a cause
+  read from the tree: run 13b's tree changes (0.601 ns), run 14's leaf
+  buffers for registers on branch buffers and split root fanout (0.507 ns),
+  and run 15 on the same tree (0.501 before the ECO, 0.471 after). What
+  limits it is the spread of the leaf arrivals across the centre band and
+  the list memories' registers (runs/excerpts/run15_eco_ant2_clock.txt).
+- The tree stage leaves tck's leaf buffers up to 900 um from the TAP's
   registers; the ECO moves them. The same move belongs in the tree stage.
-- The ECO's repair_design adds buffers for fanout on nets without
-  parasitics; the ECO makes them ``sg13g2_buf_4`` afterwards.
+- The ECO's antenna rounds leave nets whose diodes the router joins on
+  Metal3; `make eco-antenna` puts diodes under the gates' columns
+  afterwards. The ECO itself should place them so.
 - The four-state reset check asserts ``trst_n`` with ``rst_n`` at power-up,
   the board rule; a board that leaves ``trst_n`` high cannot be shown by a
   four-state simulation.
