@@ -165,7 +165,9 @@ runs/excerpts/run15_eco_ant2_clock.txt):
   more. The row is removed in commit 7fdd2be, and ``signoff run
   signoff/crombec.toml -D variant=run15_eco_ant2 --only antenna`` then
   passes (build/signoff/run15_eco_ant2_antenna.log).
-- every other group passes, as listed in the summary excerpt.
+- every other group passes, DRC (3 of 3, 3,796 s) and LVS (26 of 26)
+  among them: SIGNOFF FAIL with 27 checks passing and antenna the one
+  failed group.
 
 Own checks on run15_eco_ant2, all PASS: utilization 53.0%, scan wire
 3.65%, chain check on the routed database (1,329 to 1,330 flops), shift

@@ -1,16 +1,16 @@
 name,figure,value
 crombec,bench_cycles_per_pixel,2
-crombec,cell_area_um2,1.29433e+06
+crombec,cell_area_um2,1.29398e+06
 crombec,core_area_um2,4.21476e+06
 crombec,die_area_um2,7.83207e+06
-crombec,excepted_endpoints,4393
+crombec,excepted_endpoints,4353
 crombec,exceptions,22
-crombec,hold_slack_ns,0.03868
+crombec,hold_slack_ns,0.044876
 crombec,max_delays_ns,26.0418
 crombec,multicycles,3
 crombec,period_ns,8.6806
-crombec,power_mw,110.529
-crombec,setup_slack_ns,0.230267
+crombec,power_mw,110.482
+crombec,setup_slack_ns,0.199521
 crombec,synth_cells,58610
-crombec,timed_endpoints,142541
-crombec,wire_length_um,4.23142e+06
+crombec,timed_endpoints,142521
+crombec,wire_length_um,4.2264e+06

@@ -23,18 +23,19 @@ item: the pending row of the old antenna miss, which sign-off fails because
 nothing fails under it any more (the antenna rule itself passes). The row
 is removed in commit 7fdd2be, and `signoff run --only antenna` then passes
 on run15_eco_ant2; a whole sign-off with the row removed has not been run,
-so no run has given SIGNOFF PASS. The DRC result of that run is in
-runs/excerpts/run15_eco_ant2_signoff_summary.txt. Every own check passes on
-run15_eco_ant2. The figures below are run15_eco_ant2's unless a run is
+so no run has given SIGNOFF PASS. That run gave SIGNOFF FAIL with 27 checks
+passing, DRC and LVS among them (runs/excerpts/run15_eco_ant2_signoff_summary.txt).
+Every own check passes on run15_eco_ant2. The figures below are run15_eco_ant2's unless a run is
 named.
 
 The hand-off views (`make handoff`) come from run15_eco_ant2's database
 (build/flow/results/ihp-sg13g2/crombec/run15_eco_ant2, commit 7fdd2be):
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
 and Liberty for the slow, typical and fast corners.
-Continuous integration (`.ci/run`, `make check`) took 20.4 minutes on
-this machine on commit 4c7f3f7 (a clean clone, empty HOME), with two
-sign-off runs beside it.
+Continuous integration (`.ci/run`, `make check`) ran to its end with no
+failing target in 20.4 minutes on this machine on commit 4c7f3f7 (a clean
+clone, empty HOME), with two sign-off runs beside it; later commits change
+only runs/, doc/, the README and signoff/pending.
 
 ## Test command
 
@@ -84,7 +85,7 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 | MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run15_eco_ant2, `make mbist-sim` |
 | MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run15_eco_ant2, `make mbist-drop` |
 | IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | passes (2 of 2); 0.62% at 110.5 mW in run 14 | run15_eco_ant2 sign-off |
-| DRC, LVS | clean | LVS passes; DRC: see the summary excerpt | run15_eco_ant2 sign-off |
+| DRC, LVS | clean | DRC and LVS pass | run15_eco_ant2 sign-off |
 | antenna | kit rule | no net over the rule; the stale pending row fails the whole run | run15_eco_ant2 sign-off, `--only antenna` after 7fdd2be |
 
 ## NUM_SLOTS
