@@ -84,7 +84,7 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 | mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2); 26 of 30 and 19 of 20 in run 14 | run15_eco_ant2 sign-off |
 | MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run15_eco_ant2, `make mbist-sim` |
 | MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run15_eco_ant2, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | passes (2 of 2); 0.62% at 110.5 mW in run 14 | run15_eco_ant2 sign-off |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | passes (2 of 2) at 110.5 mW (workload, typical corner); 0.62% in run 14 at the same power | run15_eco_ant2 sign-off, runs/signoff.csv |
 | DRC, LVS | clean | DRC and LVS pass | run15_eco_ant2 sign-off |
 | antenna | kit rule | no net over the rule; the stale pending row fails the whole run | run15_eco_ant2 sign-off, `--only antenna` after 7fdd2be |
 
