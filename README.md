@@ -28,6 +28,9 @@ passing, DRC and LVS among them (runs/excerpts/run15_eco_ant2_signoff_summary.tx
 Every own check passes on run15_eco_ant2. The figures below are run15_eco_ant2's unless a run is
 named.
 
+Release v1.1 (tag) is made from run15_eco_ant2, the best routed database,
+and is not signed off; v1.0 (run14_eco3) is older.
+
 The hand-off views (`make handoff`) come from run15_eco_ant2's database
 (build/flow/results/ihp-sg13g2/crombec/run15_eco_ant2, commit 7fdd2be):
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
