@@ -35,10 +35,9 @@ The hand-off views (`make handoff`) come from run15_eco_ant2's database
 (build/flow/results/ihp-sg13g2/crombec/run15_eco_ant2, commit 7fdd2be):
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
 and Liberty for the slow, typical and fast corners.
-Continuous integration (`.ci/run`, `make check`) ran to its end with no
-failing target in 20.4 minutes on this machine on commit 4c7f3f7 (a clean
-clone, empty HOME), with two sign-off runs beside it; later commits change
-only runs/, doc/, the README and signoff/pending.
+Continuous integration (`.ci/run`, `make check`) exited 0 in 17.6 minutes
+on this machine on commit f4381d6 (a clean clone, empty HOME, machine
+otherwise idle); the commit after it changes only this paragraph.
 
 ## Test command
 
