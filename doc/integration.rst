@@ -166,17 +166,18 @@ Scan shares video pins: ``scan_in[7:0]`` on ``vin_rgb[7:0]``, ``scan_en`` on
 SCAN instruction, so a board that never drives the TAP sees them as video
 pins.
 
-Open as of run 15
-=================
+Sign-off state as of run 16
+===========================
 
-The chip is not signed off. On run15_eco_ant2, the last ECO of run 15,
-setup, hold, recovery and removal are met in every mode and corner, slew,
-capacitance, fanout and clock slew have no miss, and no net breaks the
-antenna rule. Its whole sign-off failed only on the pending row of the
-earlier antenna miss, which no longer matched a failure; the row is removed,
-and a whole sign-off without it has not been run (README, "Open").
+The chip is signed off: run 16's ``make signoff`` from a clean checkout
+gave ``SIGNOFF PASS`` on run16_eco_ant, its last ECO, with every own check
+passing (runs/sixth_signoff.rst). Setup, hold, recovery and removal are met
+in every mode and corner, slew, capacitance, fanout and clock slew have no
+miss, no net breaks the antenna rule, and DRC and LVS pass. What stays open
+against the project's own budgets (core_clk skew, vin_clk against core_clk's
+mean) is listed in the README under "Open".
 
-MBIST power and drop on run15_eco_ant2 (``make mbist-drop``): 105.2 mW for
+MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
 drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the
 same script.

@@ -54,10 +54,10 @@ and what that test or run shows now. A bench run is one run of
        the bad case (both clocks pulsed) fails as it must
    * - DR-10
      - ``flow/mbist_drop.tcl`` (``make mbist-drop``) on the routed database
-     - passes on run15_eco_ant2: at 1.25 times the MBIST power (131.5 mW)
+     - passes on run16_eco_ant: at 1.25 times the MBIST power (131.5 mW)
        group 1 drops VSS by 1.02% and VDD by 0.89% (group 0 0.98% and
        0.88%); the workload reads 0.86% on VSS; group 0 at eight times core
-       speed fails (3.16%) as it must (run 14 gave the same to 0.01%). Run 12's 2.02% counted the power
+       speed fails (3.16%) as it must (run 14 gave the same to 0.01%, run15_eco_ant2 the same figures). Run 12's 2.02% counted the power
        twice, since the grid solver adds each cell's Liberty power to the
        power set per instance; the grid is now solved in a session without
        Liberty

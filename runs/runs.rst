@@ -220,6 +220,17 @@ DRC wait for the tree and the router.
      - see fifth_signoff.rst
      - 1.294
      - 53.0% routed
+   * - 16
+     - sixth_signoff.rst
+     - one make signoff from a clean checkout of 96ec624 (flow, ECO, last ECO, whole sign-off on run16_eco_ant): SIGNOFF PASS, 29 checks
+     - 54,156
+     - +0.200 (sign-off, func, slow)
+     - 0
+     - +0.045
+     - 0
+     - 0 (sign-off drc, 3 of 3)
+     - 1.294
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

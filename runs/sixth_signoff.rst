@@ -1,0 +1,159 @@
+====================================================
+Run 16: one make signoff from a clean checkout
+====================================================
+
+Run 16 is one ``make signoff FLOW_VARIANT=run16 NUM_CORES=12
+SIGNOFF_CORES=12`` on commit 96ec624, in the project's checkout with no
+uncommitted change and an empty build folder, on a newly set up machine (15
+cores, 47 GB). Nothing was built before it and nothing was run by hand
+between its stages. It is the first run in which one command goes from the
+RTL to the whole sign-off through both ECO stages: the flow stages, ``make
+eco`` into ``run16_eco``, ``make eco-antenna`` into ``run16_eco_ant``, and
+``make signoff-checks`` on ``run16_eco_ant`` (the whole sign-off with
+``--record`` beside every own check). The pending list was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - UTC, 2026-12-24
+     - result
+   * - synthesis to GDS with seal ring and fill (``run16``)
+     - 00:53 to 02:39
+     - 54,156 logic cells without buffers, 11,035 flops (cell_count.txt)
+   * - ``make eco`` (``run16_eco``)
+     - 02:39 to 03:40
+     - from sign-off's extraction of run16 at setup +0.174 and hold
+       -0.054 ns: 156 new cells, 534 nets routed again, four antenna rounds
+   * - ``make eco-antenna`` (``run16_eco_ant``)
+     - 03:40 to 04:08
+     - ``u_core/_280_`` made ``sg13g2_inv_2``; two column diodes; one
+       round, no net over the rule
+   * - ``make signoff-checks`` on ``run16_eco_ant``
+     - 04:08 to 05:14
+     - ``SIGNOFF PASS crombec: 29 passed``; every own check PASS;
+       ``make signoff`` ended without an error
+
+Repeatability
+=============
+
+Run 16 repeats run 15 (runs/fifth_signoff.rst) at the same thread count
+(12), with the same RTL, constraints and flow configuration; the commits
+since run 15's flow stages (a48c14f) change only the ECO scripts, the
+Makefile's ECO, hand-off and sign-off targets and the records. Every figure
+that both runs report is equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 16
+   * - logic cells without buffers, flops
+     - 54,156, 11,035
+     - 54,156, 11,035
+   * - routed base, core_clk skew slow / fast (6_final_clock.txt)
+     - 0.501 / 0.359 ns
+     - 0.501 / 0.359 ns
+   * - routed base, core_clk mean insertion slow / fast
+     - 2.612 / 1.215 ns
+     - 2.612 / 1.215 ns
+   * - ECO start (sign-off extraction of the base): setup, hold
+     - +0.174, -0.054 ns
+     - +0.174, -0.054 ns
+   * - ECO: buffers made ``sg13g2_buf_4``, tck leaf buffers moved, nets routed again
+     - 89, 16, 534
+     - 89, 16, 534
+   * - ECO antenna rounds; pad buffer on ``rst_n_in``
+     - 4; yes
+     - 4; yes
+   * - last ECO: resized drivers, column diodes
+     - 1 (``u_core/_280_`` to ``sg13g2_inv_2``), 2
+     - 1 (``u_core/_280_`` to ``sg13g2_inv_2``), 2
+   * - sign-off: setup, hold (slack)
+     - +0.200, +0.045 ns
+     - +0.200, +0.045 ns
+   * - worst paths per mode, corner and check
+     - run15_eco_ant2_worst_paths.txt
+     - the same lines (run16_eco_ant_worst_paths.txt)
+
+The ECO's closing line (``eco end: setup WNS 1.089 ns, hold WNS -0.401
+ns``) is read on global-routing estimates of the parasitics
+(``estimate_parasitics -global_routing`` in flow/eco.tcl), not on an
+extraction, and decides nothing; sign-off extracts the routed result.
+
+Whole sign-off on run16_eco_ant
+===============================
+
+``signoff run signoff/crombec.toml -D variant=run16_eco_ant -j 12
+--record`` (run by ``make signoff-checks``; summary in
+runs/excerpts/run16_eco_ant_signoff_summary.txt):
+``SIGNOFF PASS crombec: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. Run in the project's checkout, the lock is
+compared and passes (2 of 2). The pending list is empty.
+
+- slack 84 of 84: setup +0.200 ns (func, slow, ``u_crossbar/rot[0]`` into
+  ``u_bank1/wen_q``), hold +0.045 ns (func, fast, binner list write data
+  into ``u_list0/wdata_q[35]``), recovery and removal +0.334 ns or more.
+- electrical 37 of 37; clocks 44 of 44; sdc 40 of 40; constrained 33 of
+  33; exceptions 3 of 3; corners 18 of 18.
+- antenna 1 of 1: no net over the rule.
+- DRC 3 of 3 (3,919 s), LVS 26 of 26, routing 5 of 5, grid 11 of 11.
+- power 4 of 4 at 110.5 mW (workload, typical corner); IR drop 0.61% on
+  VSS and 0.60% on VDD against 1.6% at full load.
+- bench 16 of 16, gate-level 22 of 22, coverage 99.4% of lines and 99.3%
+  of branches, mutants 26 of 30 (two more proved equivalent) and 19 of 20
+  in control, equivalence 6 of 6, rtl 7 of 7, crossings 17 of 17.
+
+Its notes, each a limit of what was checked, are listed in the README
+("Open"): 108 of 34,446 compare points of the RTL-to-netlist comparison
+rest on 20,000 random cycles; macros and the kit's pad cells are black
+boxes in DRC and LVS (892 markers where a bond pad meets its I/O cell are
+not counted); the pads' own current is left out of the drop; the inputs
+of the bond pads and output pads have no gate area in their LEF and are
+not checked for antenna; the multicycle paths of flow/sdc/video.tcl rest
+on the project's own assertions.
+
+Own checks on run16_eco_ant
+===========================
+
+Run by ``make signoff-checks`` beside the sign-off, each PASS, and each
+bad case failing as it must:
+
+- utilization 53.0% against 53% (1.294 mm2 of standard cells, 0.938 mm2
+  of macros, 4.215 mm2 of core; die 2157 x 3631 um, aspect 1.68);
+- scan wire 3.65% of routed signal wire (limit 8%);
+- chain check on the routed database: eight chains of 1,329 to 1,330
+  flops, spread 0.08%;
+- shift through all eight chains on the final netlist;
+- capture: a core_clk and a vin_clk pattern at 0 and at 2 ns of pin skew
+  either way pass; both clocks pulsed with 2 ns of skew fails, the case
+  the procedure forbids;
+- the four-state reset check on the final netlist;
+- MBIST through the TAP: every macro's signature cf50, stuck bits flagged
+  on u_list0 (35fa) and u_bank6 (7df7);
+- MBIST drop: group 1 1.02% on VSS and 0.89% on VDD at 131.5 mW (1.25
+  times 105.2 mW), group 0 0.98% and 0.88% at 131.3 mW, the workload
+  0.86% and 0.85% (for reference); group 0 at eight times core speed
+  3.16%, which fails as it must.
+
+Clock tree
+==========
+
+From runs/excerpts/run16_eco_ant_clock.txt: core_clk skew 0.471 ns at slow
+and 0.364 ns at fast over 10,436 rising-edge register clock pins, mean
+2.621 and 1.217 ns, against the plan's budgets of 0.40 and 0.20 ns; vin_clk
+skew 0.022 ns, its mean 0.347 ns after core_clk's at slow and 0.056 ns at
+fast, against the plan's 0.1 ns. Both stay open in the README with their
+attempts; sign-off's clocks group (44 of 44), clock slew included, passes.
+
+Records
+=======
+
+runs/signoff.csv is written again by this run (``--record``); its 15
+figures equal run15_eco_ant2's, so the committed file is unchanged.
+runs/excerpts/run16_eco_ant_signoff_summary.txt holds the sign-off's
+summary, runs/excerpts/run16_eco_ant_worst_paths.txt the worst paths per
+mode, corner and check (``flow/worst_paths.py``),
+runs/excerpts/run16_eco_ant_clock.txt the clock report, and
+runs/run16_eco_ant_layout.png the layout picture (``make layout-picture``).

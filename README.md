@@ -8,36 +8,39 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Routed chip, run15_eco_ant2 (Metal2 to Metal4)](runs/run15_eco_ant2_layout.png)
+![Routed chip, run16_eco_ant (Metal2 to Metal4)](runs/run16_eco_ant_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
-**The chip is not signed off.** The closing run is run 15
-(runs/fifth_signoff.rst): `make signoff FLOW_VARIANT=run15 NUM_CORES=12`
-in a clean clone (flow stages built at a48c14f, ECO at 3acd29a), then the
-last ECO `make eco-antenna` (commit 4c7f3f7) into run15_eco_ant2 and
-`make signoff-checks` on it. Its whole sign-off passes every check but one
-item: the pending row of the old antenna miss, which sign-off fails because
-nothing fails under it any more (the antenna rule itself passes). The row
-is removed in commit 7fdd2be, and `signoff run --only antenna` then passes
-on run15_eco_ant2; a whole sign-off with the row removed has not been run,
-so no run has given SIGNOFF PASS. That run gave SIGNOFF FAIL with 27 checks
-passing, DRC and LVS among them (runs/excerpts/run15_eco_ant2_signoff_summary.txt).
-Every own check passes on run15_eco_ant2. The figures below are run15_eco_ant2's unless a run is
-named.
+**The chip is signed off: `SIGNOFF PASS crombec: 29 passed`** (not
+applicable: frozen, rebuilt, levels, faults, record). The closing run is
+run 16 (runs/sixth_signoff.rst): one `make signoff FLOW_VARIANT=run16
+NUM_CORES=12 SIGNOFF_CORES=12` on commit 96ec624 with an empty build folder
+and no uncommitted change, from synthesis through `make eco` and `make
+eco-antenna` to the whole sign-off with `--record` on `run16_eco_ant`, with
+the pending list empty. Every own check of `make signoff` passed on the same
+database, and `make signoff` ended without an error (summary in
+runs/excerpts/run16_eco_ant_signoff_summary.txt). Run 16 repeats run 15
+(runs/fifth_signoff.rst) figure for figure at 12 threads. The figures below
+are run16_eco_ant's unless a run is named. What stays open against the
+project's own budgets is listed under "Open".
 
-Release v1.1 (tag) is made from run15_eco_ant2, the best routed database,
-and is not signed off; v1.0 (run14_eco3) is older.
+Release v1.2 (tag) is made from run16_eco_ant, the signed-off database;
+v1.1 (run15_eco_ant2, not signed off) and v1.0 (run14_eco3) are older.
+The release run (`signoff run signoff/crombec.toml --release -D
+variant=run16_eco_ant`) had not ended at this commit.
 
-The hand-off views (`make handoff`) come from run15_eco_ant2's database
-(build/flow/results/ihp-sg13g2/crombec/run15_eco_ant2, commit 7fdd2be):
+The hand-off views (`make handoff`) come from run16_eco_ant's database
+(build/flow/results/ihp-sg13g2/crombec/run16_eco_ant, commit 96ec624):
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
-and Liberty for the slow, typical and fast corners.
+and Liberty for the slow, typical and fast corners, each corner's Liberty
+written in a session of its own.
 Continuous integration (`.ci/run`, `make check`) exited 0 in 17.6 minutes
-on this machine on commit f4381d6 (a clean clone, empty HOME, machine
-otherwise idle); the commit after it changes only this paragraph.
+on commit f4381d6 (a clean clone, empty HOME, machine otherwise idle); the
+commits after it change only documentation and run records (README,
+doc/, runs/).
 
 ## Test command
 
@@ -67,28 +70,28 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.200 ns at slow in func (crossbar rotation into u_bank1) | run15_eco_ant2 sign-off |
-| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run15_eco_ant2 sign-off |
-| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.045 ns (fast, func) | run15_eco_ant2 sign-off |
-| recovery and removal | test reset in shift and capture | met, worst +0.334 ns | run15_eco_ant2 sign-off |
-| clock tree | skew and latency per clock | core_clk skew 0.471 ns slow, 0.364 fast on the rising-edge registers, mean 2.621 / 1.217 ns (budget 0.40 / 0.20, doc/plan.rst); vin_clk skew 0.022 ns; clock slew passes | run15_eco_ant2 (6_final_clock.txt), sign-off clocks |
-| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run15_eco_ant2 sign-off |
-| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run15_eco_ant2 sign-off |
-| utilization | 53% on the routed chip | 53.0% (1.294 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run15_eco_ant2, `make utilization` |
-| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run15_eco_ant2 |
+| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.200 ns at slow in func (crossbar rotation into u_bank1) | run16_eco_ant sign-off |
+| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run16_eco_ant sign-off |
+| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.045 ns (fast, func) | run16_eco_ant sign-off |
+| recovery and removal | test reset in shift and capture | met, worst +0.334 ns | run16_eco_ant sign-off |
+| clock tree | skew and latency per clock | core_clk skew 0.471 ns slow, 0.364 fast on the rising-edge registers, mean 2.621 / 1.217 ns (budget 0.40 / 0.20, doc/plan.rst); vin_clk skew 0.022 ns, its mean +0.347 ns after core_clk's at slow (plan: within 0.1 ns); clock slew and the sign-off clocks group pass | run16_eco_ant (6_final_clock.txt), sign-off clocks |
+| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run16_eco_ant sign-off |
+| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run16_eco_ant sign-off |
+| utilization | 53% on the routed chip | 53.0% (1.294 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run16_eco_ant, `make utilization` |
+| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run16_eco_ant |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` |
-| size | about 32,000 cells, 6 to 8 slots | 54,156 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run 15 synthesis, cell_count.txt |
-| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run15_eco_ant2, `make scan-sim` |
-| scan wire | under 8% of signal wire | 3.65% | run15_eco_ant2, `make scan-wire` |
-| bench | every run passes | 16 of 16 on the RTL; 22 of 22 gate-level runs | run15_eco_ant2 sign-off |
-| coverage | 90% of lines and branches | passes (3 of 3); 99.4% of lines, 99.3% of branches in run 14 | run15_eco_ant2 sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | passes (2 of 2); 26 of 30 and 19 of 20 in run 14 | run15_eco_ant2 sign-off |
-| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run15_eco_ant2, `make mbist-sim` |
-| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run15_eco_ant2, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | passes (2 of 2) at 110.5 mW (workload, typical corner); 0.62% in run 14 at the same power | run15_eco_ant2 sign-off, runs/signoff.csv |
-| DRC, LVS | clean | DRC and LVS pass | run15_eco_ant2 sign-off |
-| antenna | kit rule | no net over the rule; the stale pending row fails the whole run | run15_eco_ant2 sign-off, `--only antenna` after 7fdd2be |
+| size | about 32,000 cells, 6 to 8 slots | 54,156 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run 16 synthesis, cell_count.txt |
+| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run16_eco_ant, `make scan-sim` |
+| scan wire | under 8% of signal wire | 3.65% | run16_eco_ant, `make scan-wire` |
+| bench | every run passes | 16 of 16 on the RTL; 22 of 22 gate-level runs | run16_eco_ant sign-off |
+| coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | run16_eco_ant sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control; the survivors and why no pin-level test catches them are in runs/bench.rst | run16_eco_ant sign-off |
+| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run16_eco_ant, `make mbist-sim` |
+| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run16_eco_ant, `make mbist-drop` |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.61% VSS, 0.60% VDD at 110.5 mW (workload, typical corner) | run16_eco_ant sign-off, runs/signoff.csv |
+| DRC, LVS | clean | DRC and LVS pass | run16_eco_ant sign-off |
+| antenna | kit rule | no net over the rule (1 of 1) | run16_eco_ant sign-off |
 
 ## NUM_SLOTS
 
@@ -116,27 +119,41 @@ finding or a failing test.
 
 ## Open
 
-- No run has given SIGNOFF PASS. The whole sign-off of run15_eco_ant2 failed
-  only on the pending row of the antenna miss, which no longer matched a
-  failure; the row is removed and the antenna group passes alone, but the
-  whole run has not been repeated.
-- core_clk skew is 0.471 ns at slow against the plan's budget of 0.40 ns
-  (doc/plan.rst), with setup and hold met. Three attempts, each at a cause
-  read from the tree: run 13b's tree changes (0.601 ns), run 14's leaf
+- core_clk skew is 0.471 ns at slow and 0.364 ns at fast against the plan's
+  budgets of 0.40 and 0.20 ns (doc/plan.rst, "Clock tree budget"), with
+  setup and hold met in every mode and corner. Three attempts, each at a
+  cause read from the tree: run 13b's tree changes (0.601 ns), run 14's leaf
   buffers for registers on branch buffers and split root fanout (0.507 ns),
-  and run 15 on the same tree (0.501 before the ECO, 0.471 after). What
-  limits it is the spread of the leaf arrivals across the centre band and
-  the list memories' registers (runs/excerpts/run15_eco_ant2_clock.txt).
-- The tree stage leaves tck's leaf buffers up to 900 um from the TAP's
-  registers; the ECO moves them. The same move belongs in the tree stage.
+  and run 15 on the same tree (0.501 before the ECO, 0.471 after; run 16
+  repeats run 15). What limits it is the spread of the leaf arrivals across
+  the centre band and the list memories' registers
+  (runs/excerpts/run16_eco_ant_clock.txt).
+- vin_clk's mean latency is 0.347 ns after core_clk's at slow and 0.056 ns
+  at fast (run16_eco_ant, 6_final_clock.txt), against the plan's 0.1 ns at
+  both corners (doc/plan.rst, "Clock tree budget"). Shift and capture,
+  which time the two clocks together, meet setup and hold at every corner
+  in the sign-off, and the capture simulation passes with 2 ns of skew
+  either way; the tree stage does not yet balance vin_clk to core_clk's mean.
+- The tree stage leaves tck's leaf buffers up to 905 um from the TAP's
+  registers; the ECO moves them (16 in run 16). The same move belongs in
+  the tree stage.
 - The ECO's antenna rounds leave nets whose diodes the router joins on
   Metal3; `make eco-antenna` puts diodes under the gates' columns
-  afterwards. The ECO itself should place them so.
+  afterwards (2 in run 16). The ECO itself should place them so.
+- Sign-off's notes on run16_eco_ant, each a limit of what was checked: the
+  RTL-to-netlist comparison rests on 20,000 random cycles for 108 of 34,446
+  compare points (blend outputs), so it is not a full proof there; the
+  macros and the kit's pad cells are black boxes in DRC and LVS; the pads'
+  own current is left out of the drop; the antenna rule is not checked on
+  the inputs of the bond pads and output pads, whose LEF has no gate area.
 - The four-state reset check asserts ``trst_n`` with ``rst_n`` at power-up,
   the board rule; a board that leaves ``trst_n`` high cannot be shown by a
   four-state simulation.
 - One RTL fault is listed in runs/bench.rst: a slot that misses one pixel
-  misses the rest of its line.
+  misses the rest of its line. Its strict test is kept out of the bench
+  runs while the RTL is frozen, and stands there as a listed miss.
+- Four mutants of 30 and one control mutant of 20 survive; runs/bench.rst
+  gives for each why no test at the pins catches it.
 
 ## Tools
 
