@@ -147,6 +147,36 @@ skew 0.022 ns, its mean 0.347 ns after core_clk's at slow and 0.056 ns at
 fast, against the plan's 0.1 ns. Both stay open in the README with their
 attempts; sign-off's clocks group (44 of 44), clock slew included, passes.
 
+Where the core_clk spread comes from, read after the run with
+flow/trials/clock_sinks.tcl on run16_eco_ant and sign-off's slow
+extraction (runs/excerpts/run16_eco_ant_clock_sinks.txt; on that
+extraction the spread is 0.520 ns, against 0.471 ns on the flow's own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register clock pins
+     - count
+     - arrival at slow (ns)
+   * - all core_clk rising-edge registers
+     - 10,436
+     - 2.608 to 3.128
+   * - arriving in 2.60 to 2.85 ns
+     - 10,189
+     - (the 0.05 ns bins of the excerpt)
+   * - u_list0, u_list1 and their collars
+     - 348
+     - 2.665 to 3.128 (u_list0's collar 3.066 to 3.121)
+   * - every other module
+     - 10,088
+     - 2.608 to 2.891 (spread 0.283)
+
+The latest pins are list 0's read registers behind its gated read clock
+(``clkbuf_4_*__f_u_core/u_list0/read_clk`` at y = 3,258 to 3,273 um) and its
+write and collar registers on leaves at y = 3,047 um, about 1 mm north of
+the centre band. The budget is missed by these branches alone; a faster
+branch to the north list memories in the tree stage is the next attempt.
+
 Records
 =======
 

@@ -125,9 +125,15 @@ finding or a failing test.
   cause read from the tree: run 13b's tree changes (0.601 ns), run 14's leaf
   buffers for registers on branch buffers and split root fanout (0.507 ns),
   and run 15 on the same tree (0.501 before the ECO, 0.471 after; run 16
-  repeats run 15). What limits it is the spread of the leaf arrivals across
-  the centre band and the list memories' registers
-  (runs/excerpts/run16_eco_ant_clock.txt).
+  repeats run 15). What limits it is the list memories' registers at the
+  north edge: on sign-off's slow extraction (flow/trials/clock_sinks.tcl,
+  runs/excerpts/run16_eco_ant_clock_sinks.txt) 10,189 of 10,436 register
+  clock pins arrive within 2.60 to 2.85 ns, while u_list0, u_list1 and
+  u_list0's collar reach 3.13 ns through their leaves at y = 3,047 to
+  3,273 um and list 0's gated read clock; without those 348 pins the
+  spread is 0.283 ns (0.520 ns with them on that extraction, 0.471 ns on
+  the flow's, runs/excerpts/run16_eco_ant_clock.txt). The next attempt is
+  a faster branch to the north list memories in the tree stage.
 - vin_clk's mean latency is 0.347 ns after core_clk's at slow and 0.056 ns
   at fast (run16_eco_ant, 6_final_clock.txt), against the plan's 0.1 ns at
   both corners (doc/plan.rst, "Clock tree budget"). Shift and capture,
