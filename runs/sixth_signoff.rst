@@ -174,8 +174,21 @@ extraction the spread is 0.520 ns, against 0.471 ns on the flow's own):
 The latest pins are list 0's read registers behind its gated read clock
 (``clkbuf_4_*__f_u_core/u_list0/read_clk`` at y = 3,258 to 3,273 um) and its
 write and collar registers on leaves at y = 3,047 um, about 1 mm north of
-the centre band. The budget is missed by these branches alone; a faster
-branch to the north list memories in the tree stage is the next attempt.
+the centre band. The budget is missed by these branches alone.
+
+Their branches end in one long hop (flow/trials/clock_branch_geometry.py,
+runs/excerpts/run16_eco_ant_clock_branches.txt): the tree builder's level-8
+buffers stay in the centre band and drive the north leaf buffers 850 to
+1,514 um away. ``clkbuf_8_175_0_core_clk_in_regs`` at (1341, 2077) drives one
+load 10 um away and three leaf buffers at y = 3,049 um, about 1,000 um
+away; on sign-off's slow extraction its farthest leaf,
+``clkbuf_leaf_351_core_clk_in_regs``, sees a 0.687 ns input slew and 0.321
+ns of wire delay, and its own delay rises to 0.283 ns from the usual 0.16.
+List 0's gates hang on ``clkbuf_leaf_16_core_clk_in``, 874 and 894 um
+away. 43 tree nets have a load over 400 um from their driver. The next
+attempt is a repeater on each such hop in the tree stage, placed by the far
+loads, with the branch balanced again; it needs a run from the tree stage
+on, and none was made in this session.
 
 Records
 =======

@@ -132,8 +132,14 @@ finding or a failing test.
   u_list0's collar reach 3.13 ns through their leaves at y = 3,047 to
   3,273 um and list 0's gated read clock; without those 348 pins the
   spread is 0.283 ns (0.520 ns with them on that extraction, 0.471 ns on
-  the flow's, runs/excerpts/run16_eco_ant_clock.txt). The next attempt is
-  a faster branch to the north list memories in the tree stage.
+  the flow's, runs/excerpts/run16_eco_ant_clock.txt). Their branches end
+  in one long hop: level-8 tree buffers in the centre band (y = 2,073 to
+  2,330 um) drive leaf buffers at y = 3,030 to 3,275 um, 850 to 1,514 um
+  away, and the farthest leaf of clkbuf_8_175_0 sees a 0.69 ns slew and
+  0.32 ns of wire at slow (flow/trials/clock_branch_geometry.py,
+  runs/excerpts/run16_eco_ant_clock_branches.txt; 43 tree nets have a hop
+  over 400 um). The next attempt is a repeater on each such hop in the tree
+  stage, placed by the far loads, with the branch then balanced again.
 - vin_clk's mean latency is 0.347 ns after core_clk's at slow and 0.056 ns
   at fast (run16_eco_ant, 6_final_clock.txt), against the plan's 0.1 ns at
   both corners (doc/plan.rst, "Clock tree budget"). Shift and capture,
