@@ -185,10 +185,36 @@ away; on sign-off's slow extraction its farthest leaf,
 ``clkbuf_leaf_351_core_clk_in_regs``, sees a 0.687 ns input slew and 0.321
 ns of wire delay, and its own delay rises to 0.283 ns from the usual 0.16.
 List 0's gates hang on ``clkbuf_leaf_16_core_clk_in``, 874 and 894 um
-away. 43 tree nets have a load over 400 um from their driver. The next
-attempt is a repeater on each such hop in the tree stage, placed by the far
-loads, with the branch balanced again; it needs a run from the tree stage
-on, and none was made in this session.
+away. 43 tree nets have a load over 400 um from their driver.
+
+Trial at the tree stage (flow/trials/hop_repeaters.tcl on copies of run16's
+4_cts.odb, placement parasitics with clock wires at Metal4's RC as in
+flow/cts.tcl; runs/excerpts/run16_hop_repeater_trial.txt): an
+``sg13g2_buf_16`` for the far loads of each of the 47 tree nets with a load
+over 400 um from its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater placed
+     - core_clk spread at slow (ns)
+     - latest pin
+   * - none (run16's tree)
+     - 0.446 (2.847 to 3.293)
+     - 
+   * - halfway to the far loads
+     - 0.846 (2.847 to 3.693)
+     - ``u_list0/rdata[6]``
+   * - at the far loads
+     - 0.915 (2.847 to 3.762)
+     - ``u_list0/rdata[6]``
+
+Both made it worse. On the tree stage's estimate the hops carry little wire
+delay, so a repeater adds a stage and no gain, and list 0's read registers,
+behind the repeater to their clock gates, move 0.40 ns later. The hops cost
+their time only on extracted parasitics (0.32 ns of wire on sign-off's), so
+a fix has to be judged there, as an ECO on the routed database. None was
+made in this session; the chip keeps run 16's tree.
 
 Records
 =======

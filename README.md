@@ -138,8 +138,13 @@ finding or a failing test.
   away, and the farthest leaf of clkbuf_8_175_0 sees a 0.69 ns slew and
   0.32 ns of wire at slow (flow/trials/clock_branch_geometry.py,
   runs/excerpts/run16_eco_ant_clock_branches.txt; 43 tree nets have a hop
-  over 400 um). The next attempt is a repeater on each such hop in the tree
-  stage, placed by the far loads, with the branch then balanced again.
+  over 400 um). A repeater on each such hop, tried at the tree stage on
+  run16's 4_cts.odb (flow/trials/hop_repeaters.tcl,
+  runs/excerpts/run16_hop_repeater_trial.txt), made the stage's estimate
+  worse, 0.446 to 0.846 ns, with list 0's read registers 0.40 ns later:
+  that estimate gives the hops little wire delay, so a repeater only adds
+  a stage. The fix has to be judged on extracted parasitics, as an ECO on
+  the routed database, and was not made in this session.
 - vin_clk's mean latency is 0.347 ns after core_clk's at slow and 0.056 ns
   at fast (run16_eco_ant, 6_final_clock.txt), against the plan's 0.1 ns at
   both corners (doc/plan.rst, "Clock tree budget"). Shift and capture,
