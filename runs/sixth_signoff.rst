@@ -216,6 +216,17 @@ their time only on extracted parasitics (0.32 ns of wire on sign-off's), so
 a fix has to be judged there, as an ECO on the routed database. None was
 made in this session; the chip keeps run 16's tree.
 
+Release run
+===========
+
+``signoff run signoff/crombec.toml --release -D variant=run16_eco_ant -j 12
+--out build/signoff/run16_eco_ant_release``, started at 05:15 UTC on commit
+96ec624 and ended at 05:58: ``SIGNOFF PASS crombec: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``. It passes the same checks as
+the sign-off above and, in addition, the record: the 17 recorded figures lie
+within their bounds of runs/signoff.csv (17 of 17). Summary in
+runs/excerpts/run16_eco_ant_release_summary.txt.
+
 Records
 =======
 

@@ -29,8 +29,11 @@ project's own budgets is listed under "Open".
 
 Release v1.2 (tag) is made from run16_eco_ant, the signed-off database;
 v1.1 (run15_eco_ant2, not signed off) and v1.0 (run14_eco3) are older.
-The release run (`signoff run signoff/crombec.toml --release -D
-variant=run16_eco_ant`) had not ended at this commit.
+The release run, `signoff run signoff/crombec.toml --release -D
+variant=run16_eco_ant`, started on commit 96ec624 and gave `SIGNOFF PASS
+crombec: 30 passed` (record 17 of 17 against runs/signoff.csv; not
+applicable: frozen, rebuilt, levels, faults), in
+runs/excerpts/run16_eco_ant_release_summary.txt.
 
 The hand-off views (`make handoff`) come from run16_eco_ant's database
 (build/flow/results/ihp-sg13g2/crombec/run16_eco_ant, commit 96ec624):
