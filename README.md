@@ -40,10 +40,9 @@ The hand-off views (`make handoff`) come from run16_eco_ant's database
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
 and Liberty for the slow, typical and fast corners, each corner's Liberty
 written in a session of its own.
-Continuous integration (`.ci/run`, `make check`) exited 0 in 17.6 minutes
-on commit f4381d6 (a clean clone, empty HOME, machine otherwise idle); the
-commits after it change only documentation and run records (README,
-doc/, runs/).
+Continuous integration (`.ci/run`, `make check`) exited 0 in 19.1 minutes
+on commit 1745346 (a clean clone, empty HOME, machine otherwise idle); the
+commit after it changes only this paragraph.
 
 ## Test command
 
