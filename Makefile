@@ -276,7 +276,7 @@ SIGNOFF_CONFIG = signoff/crombec.toml
 
 .PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck
 
-check: check-model check-bench check-place check-early check-floorplan check-scan xcheck
+check: check-model check-bench check-slot-eco check-place check-early check-floorplan check-scan xcheck
 
 check-model:
 	python3 model/test_model.py
@@ -307,3 +307,69 @@ xcheck:
 	flow/xcheck.sh
 	flow/xcheck.sh --expect-fail
 
+
+# SLOT RECOVERY ECO (revision after v1.2)
+
+# The released RTL, bench and model stay as they are; the ECO's changes are
+# patches applied to a copy under build/eco/slot_recovery.
+SLOT_ECO_DIR = eco/slot_recovery
+SLOT_ECO_SOURCES = build/eco/slot_recovery
+SLOT_ECO_CONFIG = signoff/crombec_slot_eco.toml
+
+.PHONY: slot-eco-sources check-slot-eco
+slot-eco-sources:
+	rm -rf $(SLOT_ECO_SOURCES)
+	mkdir -p $(SLOT_ECO_SOURCES)
+	cp -r rtl tb model $(SLOT_ECO_SOURCES)/
+	for patch in $(sort $(wildcard $(SLOT_ECO_DIR)/*.patch)); do \
+		patch -p1 --no-backup-if-mismatch -d $(SLOT_ECO_SOURCES) < $$patch || exit 1; \
+	done
+
+check-slot-eco: slot-eco-sources
+	signoff run $(SLOT_ECO_CONFIG) --only lock,design,bench --out build/signoff/slot_eco_bench
+
+# The ECO resynthesises the patched RTL with v1.2's settings, finds the
+# registers whose next state changed and copies their new logic into v1.2's
+# final database (eco/slot_recovery/netlist_patch.py), then places, routes
+# and fills it (eco/slot_recovery/slot_eco.tcl) as a variant of its own.
+SLOT_ECO_BASE ?= $(FLOW_VARIANT)_eco_ant
+SLOT_ECO_VARIANT ?= $(SLOT_ECO_BASE)_slot
+SLOT_ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(SLOT_ECO_BASE)
+SLOT_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(SLOT_ECO_VARIANT)
+SLOT_ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(SLOT_ECO_VARIANT)
+SLOT_ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(SLOT_ECO_VARIANT)
+SLOT_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SLOT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(SLOT_ECO_VARIANT) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: slot-eco slot-eco-synth
+slot-eco-synth: slot-eco-sources
+	rm -rf $(SLOT_ECO_RESULTS) $(SLOT_ECO_REPORTS) $(SLOT_ECO_LOGS)
+	$(SLOT_ECO_FLOW) synth VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(SLOT_ECO_SOURCES)/rtl/*.v))"
+	$(MAKE) --no-print-directory cell-count FLOW_VARIANT=$(SLOT_ECO_VARIANT)
+
+slot-eco: slot-eco-synth
+	cp $(SLOT_ECO_SOURCE)/6_1_fill.odb $(SLOT_ECO_RESULTS)/6_0_eco_in.odb
+	cp $(SLOT_ECO_SOURCE)/6_1_fill.sdc $(SLOT_ECO_RESULTS)/6_0_eco_in.sdc
+	cp $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(SLOT_ECO_BASE)/scan_chains.rpt $(SLOT_ECO_REPORTS)/
+	FLATTEN_LIBERTY="$(SLOT_ECO_LIBERTY)" FLATTEN_NETLIST=$(SLOT_ECO_RESULTS)/1_2_yosys.v \
+		FLATTEN_JSON=$(SLOT_ECO_RESULTS)/slot_eco_new.json \
+		yosys -q -c $(SLOT_ECO_DIR)/flatten.tcl > $(SLOT_ECO_LOGS)/6_0_flatten.log 2>&1
+	EXPORT_ODB=$(SLOT_ECO_RESULTS)/6_0_eco_in.odb EXPORT_JSON=$(SLOT_ECO_RESULTS)/slot_eco_database.json \
+		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ECO_LOGS)/6_0_export.log 2>&1
+	python3 $(SLOT_ECO_DIR)/netlist_patch.py --liberty $(word 1,$(SLOT_ECO_LIBERTY)) \
+		--new $(SLOT_ECO_RESULTS)/slot_eco_new.json --database $(SLOT_ECO_RESULTS)/slot_eco_database.json \
+		--scope '^u_core/g_stage\[[0-9]\]\.u_slot/' --jobs $(NUM_CORES) --limit 1200 \
+		--out $(SLOT_ECO_RESULTS)/slot_eco_patch.json > $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
+	grep -v "^patch: u_core" $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
+	SLOT_ECO_PATCH=$(SLOT_ECO_RESULTS)/slot_eco_patch.json \
+		$(SLOT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ECO_DIR)/slot_eco.tcl RUN_LOG_NAME_STEM=6_0_slot_eco > /dev/null
+	grep "^slot eco" $(SLOT_ECO_LOGS)/6_0_slot_eco.log
+	$(SLOT_ECO_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(SLOT_ECO_VARIANT)

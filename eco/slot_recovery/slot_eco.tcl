@@ -1,0 +1,381 @@
+package require json
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set stream [open $::env(SLOT_ECO_PATCH)]
+set patch [json::json2dict [read $stream]]
+close $stream
+set combinational [dict create]
+foreach name [dict get $patch combinational] {
+  dict set combinational $name 1
+}
+
+# FREE THE ROW SPACE
+
+# Decap cells go and come back where no new cell stands, filler cells go
+# and come back; every other cell is held where it is.
+set decaps {}
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_decap_* $master] } {
+    lappend decaps [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  } elseif { [string match sg13g2_fill_* $master] } {
+    odb::dbInst_destroy $inst
+  } else {
+    dict set old_places [$inst getName] [$inst getLocation]
+  }
+}
+puts "slot eco: [llength $decaps] decap cells taken out"
+
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+
+global_route -start_incremental
+
+# NEW CELLS
+
+proc patch_net { reference } {
+  set block [ord::get_db_block]
+  lassign $reference kind name
+  if { $kind eq "database" } {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "slot eco: no net $name in the database"
+    }
+    return $net
+  }
+  set net [$block findNet eco_slot_net_$name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block eco_slot_net_$name]
+  }
+  return $net
+}
+
+set touched [dict create]
+set new_insts {}
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  lappend new_insts $inst
+  dict for {pin reference} [dict get $cell connections] {
+    set net [patch_net $reference]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+}
+
+# SINKS DRIVEN AGAIN
+
+set orphans {}
+foreach rewire [dict get $patch rewires] {
+  set inst [$block findInst [dict get $rewire instance]]
+  set iterm [$inst findITerm [dict get $rewire pin]]
+  set old [$iterm getNet]
+  if { [$old getName] ne [dict get $rewire old] } {
+    error "slot eco: [dict get $rewire instance]/[dict get $rewire pin] is on [$old getName], not [dict get $rewire old]"
+  }
+  $iterm disconnect
+  set net [patch_net [dict get $rewire net]]
+  $iterm connect $net
+  dict set touched [$net getName] 1
+  dict set touched [$old getName] 1
+  lappend orphans $old
+}
+
+# DEAD LOGIC
+
+# A net is dead when only antenna diodes read it. Its combinational driver
+# and its diodes go, and the driver's inputs are looked at in turn.
+proc net_is_dead { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed {}
+set queue $orphans
+while { $queue ne {} } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if { [$net isSpecial] || ![net_is_dead $net] } {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq {} || ![dict exists $combinational [[$driver getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match sg13g2_antenna* [[$inst getMaster] getName]] } {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if { $input ne "NULL" && [$iterm isInputSignal] && [lsearch {POWER GROUND} [$input getSigType]] < 0 } {
+      lappend queue $input
+      dict set touched [$input getName] 1
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "slot eco: [llength $new_insts] cells added, [llength $removed] cells removed"
+set stream [open $::env(REPORTS_DIR)/slot_eco_removed.txt w]
+puts $stream [join $removed "\n"]
+close $stream
+
+# PLACEMENT OF THE NEW CELLS
+
+# Each new cell starts at the mean of the cells it connects to that already
+# have a place, and the legaliser moves only new cells.
+proc connected_places { inst placed } {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if { $neighbour ne $inst && [dict exists $placed [$neighbour getName]] } {
+        lassign [dict get $placed [$neighbour getName]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list $xs $ys]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $old_places [$inst getName]] } {
+    dict set placed [$inst getName] [dict get $old_places [$inst getName]]
+  }
+}
+set waiting $new_insts
+while { $waiting ne {} } {
+  set next {}
+  foreach inst $waiting {
+    lassign [connected_places $inst $placed] xs ys
+    if { $xs eq {} } {
+      lappend next $inst
+      continue
+    }
+    set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] [list $x $y]
+  }
+  if { [llength $next] == [llength $waiting] } {
+    error "slot eco: [llength $next] new cells connect to no placed cell"
+  }
+  set waiting $next
+}
+detailed_placement
+check_placement -verbose
+
+# TIMING OF THE NEW PATHS
+
+estimate_parasitics -placement
+proc slot_report { stage } {
+  global patch
+  set worst [dict create max 1e9 min 1e9]
+  foreach rewire [dict get $patch rewires] {
+    set pin [get_pins "[dict get $rewire instance]/[dict get $rewire pin]"]
+    foreach delay {max min} {
+      foreach path [find_timing_paths -to $pin -path_delay $delay] {
+        dict set worst $delay [expr { min([dict get $worst $delay], [get_property $path slack]) }]
+      }
+    }
+  }
+  puts "slot eco $stage: setup WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd max] }]] ns,\
+    hold WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd min] }]] ns;\
+    changed registers setup [format %.3f [dict get $worst max]] ns, hold [format %.3f [dict get $worst min]] ns"
+}
+slot_report placed
+
+# Only the new cells and nets may be sized or buffered: every cell and net
+# of v1.2 is held with dont_touch while the new logic is repaired. The copied
+# gates come at the synthesis sizes, without the buffers that the flow puts
+# on their fanout.
+# The registers driven again stay free during the electrical repair, since
+# the resizer cannot buffer a net whose load is dont_touch; a register that
+# it resizes is reported.
+set sink_insts [dict create]
+foreach rewire [dict get $patch rewires] {
+  dict set sink_insts [dict get $rewire instance] 1
+}
+set old_masters [dict create]
+set held_objects {}
+foreach inst [$block getInsts] {
+  if { [dict exists $old_places [$inst getName]] } {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+    if { ![dict exists $sink_insts [$inst getName]] } {
+      $inst setDoNotTouch 1
+      lappend held_objects $inst
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![string match eco_slot_net_* [$net getName]] && ![$net isSpecial] } {
+    $net setDoNotTouch 1
+    lappend held_objects $net
+  }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach name [dict keys $sink_insts] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  lappend held_objects $inst
+}
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+foreach name [dict keys $sink_insts] {
+  set inst [$block findInst $name]
+  if { [[$inst getMaster] getName] ne [dict get $old_masters $name] } {
+    puts "slot eco: $name resized from [dict get $old_masters $name] to [[$inst getMaster] getName]"
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+slot_report repaired
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTE
+
+foreach inst [$block getInsts] {
+  if { ![dict exists $old_places [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 } {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "slot eco: $rerouted nets to route again"
+
+# decap cells back where no new cell stands
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if { ![dict exists $old_places [$inst getName]] } {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach decap $decaps {
+  lassign $decap name master location orient
+  lassign $location x y
+  set x2 [expr { $x + [$master getWidth] }]
+  set free 1
+  if { [dict exists $rows $y] } {
+    foreach span [dict get $rows $y] {
+      if { [lindex $span 0] < $x2 && [lindex $span 1] > $x } {
+        set free 0
+        break
+      }
+    }
+  }
+  if { $free } {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "slot eco: $restored of [llength $decaps] decap cells back"
+global_connect
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_slot_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/slot_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+
+set antenna_round 0
+while { [check_antennas -report_file $::env(REPORTS_DIR)/slot_eco_antennas_$antenna_round.log] > 0 && $antenna_round < 3 } {
+  repair_antennas -iterations 3 -ratio_margin 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/slot_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_round
+}
+puts "slot eco: antenna repair rounds $antenna_round"
+
+# FILL
+
+set firmed {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend firmed $inst
+  }
+}
+detailed_placement
+foreach inst $firmed {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+slot_report end
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
