@@ -104,8 +104,24 @@ testbench uses. With the first DE 204 to 511 ``vin_clk`` cycles after the
 VSYNC leading edge, row 0 is binned in time, but a slot's first words of
 line 0 can be late. The slot then shows each pixel of line 0 that it misses
 as transparent and sets STATUS.SLOT_UNDERFLOW, and the lines after line 0
-are composited as usual. With fewer cycles the frame's overlays are
-undefined.
+are composited as usual. Which pixels of line 0 it misses depends on the
+revision (doc/plan.rst, "Fetch and slots"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - line 0 as the host sees it
+   * - slot-recovery
+     - the slot misses only the first pixels of line 0, and every pixel
+       that it shows transparent lies in the first tile span (x below 64),
+       so from x = 64 on line 0 is composited as usual
+   * - v1.2
+     - after its first miss the slot misses every later pixel of line 0 up
+       to an x at which it has no layer, so a slot whose layer covers the
+       line shows transparent to its end
+
+With fewer cycles the frame's overlays are undefined.
 
 SPI frame
 =========

@@ -530,10 +530,36 @@ unpacks exactly ``xe - xs + 1`` pixels from them (starting at the address's
 byte offset) and drops the rest of the last word. At each pixel event with
 ``ov`` high, its output is the next unpacked pixel when ``xs <= x <= xe`` of
 its oldest command, and transparent otherwise; after the event with
-``x = span_last`` that command is done. A pixel needed while no unpacked pixel
-is ready gives a transparent pixel and sets ``STATUS.SLOT_UNDERFLOW``; the
-late pixel is dropped when it arrives, so the pixels after it keep their
-places.
+``x = span_last`` that command is done.
+
+A needed pixel is ready when it has stood in the last stage of the pixel
+pipeline (the head) since the core cycle before its event, because its red
+product is formed in that cycle. An event whose pixel is not ready is a
+miss. The slot then outputs a transparent pixel and sets
+``STATUS.SLOT_UNDERFLOW``. The missed pixel is dropped in the event cycle if
+it already stands at the head. Otherwise it is owed, and it is dropped in
+the cycle in which it reaches the head. Every event that needs a pixel uses
+exactly one pixel, in order, so a shown pixel is always at its own x and a
+miss makes only its own pixel transparent. After the last missed pixel is
+dropped, the slot shows content again from the first event whose pixel
+reached the head at least one core cycle before that event.
+
+While pixels are owed, every needed pixel misses too, and the owed count
+falls by only about one every two events, so a slot that owes n pixels at
+an event can miss more than n further pixels. If from that event on a pixel
+can enter the pipeline in every cycle and every event needs one, the slot
+shows every needed pixel from the (2n + 5)th event after it on at the
+latest. The owed count stops at 127. A further miss is not counted, and
+every later pixel of the slot is then shown one place late until the next
+clear. A slot loses count in this way only after 128 misses without a
+word arriving, as many pixels as two whole 64-pixel spans.
+
+This is the behaviour of the slot-recovery revision. Note that release v1.2
+drops a missed pixel only as an owed pixel, one cycle after the miss at the
+earliest. A pixel dropped in the cycle before an event lets the next pixel
+reach the head only in the event cycle, so that event misses too, and after
+one miss the slot misses every later needed pixel until an event at which
+it needs none.
 
 Bank rotation: a 3-bit counter ``rot`` advances every cycle, and in a cycle
 bank *b* belongs to slot ``(b - rot) mod 8``. A slot requests a word only in a

@@ -105,14 +105,17 @@ compared and passes (2 of 2). The pending list is empty.
   of branches, mutants 26 of 30 (two more proved equivalent) and 19 of 20
   in control, equivalence 6 of 6, rtl 7 of 7, crossings 17 of 17.
 
-Its notes, each a limit of what was checked, are listed in the README
-("Open"): 108 of 34,446 compare points of the RTL-to-netlist comparison
-rest on 20,000 random cycles; macros and the kit's pad cells are black
-boxes in DRC and LVS (892 markers where a bond pad meets its I/O cell are
-not counted); the pads' own current is left out of the drop; the inputs
-of the bond pads and output pads have no gate area in their LEF and are
-not checked for antenna; the multicycle paths of flow/sdc/video.tcl rest
-on the project's own assertions.
+Its notes, each a limit of what was checked, stay open:
+
+- the RTL-to-netlist comparison rests on 20,000 random cycles for 108 of
+  34,446 compare points (blend outputs), so it is not a full proof there;
+- macros and the kit's pad cells are black boxes in DRC and LVS (892
+  markers where a bond pad meets its I/O cell are not counted);
+- the pads' own current is left out of the drop;
+- the inputs of the bond pads and output pads have no gate area in their
+  LEF and are not checked for antenna;
+- the multicycle paths of flow/sdc/video.tcl rest on the project's own
+  assertions.
 
 Own checks on run16_eco_ant
 ===========================
@@ -129,7 +132,9 @@ bad case failing as it must:
 - capture: a core_clk and a vin_clk pattern at 0 and at 2 ns of pin skew
   either way pass; both clocks pulsed with 2 ns of skew fails, the case
   the procedure forbids;
-- the four-state reset check on the final netlist;
+- the four-state reset check on the final netlist, with ``trst_n``
+  asserted with ``rst_n`` at power-up as the board rule asks (a board that
+  leaves ``trst_n`` high cannot be shown by a four-state simulation);
 - MBIST through the TAP: every macro's signature cf50, stuck bits flagged
   on u_list0 (35fa) and u_bank6 (7df7);
 - MBIST drop: group 1 1.02% on VSS and 0.89% on VDD at 131.5 mW (1.25
@@ -144,8 +149,37 @@ From runs/excerpts/run16_eco_ant_clock.txt: core_clk skew 0.471 ns at slow
 and 0.364 ns at fast over 10,436 rising-edge register clock pins, mean
 2.621 and 1.217 ns, against the plan's budgets of 0.40 and 0.20 ns; vin_clk
 skew 0.022 ns, its mean 0.347 ns after core_clk's at slow and 0.056 ns at
-fast, against the plan's 0.1 ns. Both stay open in the README with their
-attempts; sign-off's clocks group (44 of 44), clock slew included, passes.
+fast, against the plan's 0.1 ns. Both stay open; sign-off's clocks group
+(44 of 44), clock slew included, passes, and setup and hold are met in
+every mode and corner.
+
+Three attempts at the core_clk skew, each at a cause read from the tree,
+came before this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the tree
+     - core_clk skew at slow (ns)
+   * - 13b (runs/third_signoff.rst)
+     - repeaters 200 um apart, the strip above list 0 closed to leaf
+       buffers, gated clock roots on the default routing rule
+     - 0.601
+   * - 14 (runs/fourth_signoff.rst)
+     - leaf buffers for registers on branch buffers, root fanout split
+     - 0.507
+   * - 15 (runs/fifth_signoff.rst)
+     - the same tree as run 14
+     - 0.501 before the ECO, 0.471 after
+   * - 16
+     - repeats run 15
+     - 0.501 before the ECO, 0.471 after
+
+The vin_clk offset is left by the tree stage, which does not yet balance
+vin_clk to core_clk's mean. Shift and capture, which time the two clocks
+together, meet setup and hold at every corner in the sign-off, and the
+capture simulation passes with 2 ns of skew either way.
 
 Where the core_clk spread comes from, read after the run with
 flow/trials/clock_sinks.tcl on run16_eco_ant and sign-off's slow
@@ -178,10 +212,11 @@ the centre band. The budget is missed by these branches alone.
 
 Their branches end in one long hop (flow/trials/clock_branch_geometry.py,
 runs/excerpts/run16_eco_ant_clock_branches.txt): the tree builder's level-8
-buffers stay in the centre band and drive the north leaf buffers 850 to
-1,514 um away. ``clkbuf_8_175_0_core_clk_in_regs`` at (1341, 2077) drives one
-load 10 um away and three leaf buffers at y = 3,049 um, about 1,000 um
-away; on sign-off's slow extraction its farthest leaf,
+buffers stay in the centre band (y = 2,073 to 2,330 um) and drive the north
+leaf buffers (y = 3,030 to 3,275 um) 850 to 1,514 um away.
+``clkbuf_8_175_0_core_clk_in_regs`` at (1341, 2077) drives one load 10 um
+away and three leaf buffers at y = 3,049 um, about 1,000 um away; on
+sign-off's slow extraction its farthest leaf,
 ``clkbuf_leaf_351_core_clk_in_regs``, sees a 0.687 ns input slew and 0.321
 ns of wire delay, and its own delay rises to 0.283 ns from the usual 0.16.
 List 0's gates hang on ``clkbuf_leaf_16_core_clk_in``, 874 and 894 um
@@ -215,6 +250,19 @@ behind the repeater to their clock gates, move 0.40 ns later. The hops cost
 their time only on extracted parasitics (0.32 ns of wire on sign-off's), so
 a fix has to be judged there, as an ECO on the routed database. None was
 made in this session; the chip keeps run 16's tree.
+
+ECO work that belongs in earlier stages
+=======================================
+
+The tree stage leaves tck's leaf buffers up to 905 um from the TAP's
+registers, and the ECO moves them to their loads (16 in run 16). The same
+move belongs in the tree stage.
+
+The ECO's antenna rounds leave nets whose diodes the router joins to the
+gate's Metal2 column through Metal3, so the diode is not on the piece that
+the gate sees (runs/fifth_signoff.rst). ``make eco-antenna`` then puts
+diodes under the gates' columns (2 in run 16). The ECO's own antenna
+rounds should place them so.
 
 Release run
 ===========

@@ -14,6 +14,13 @@ The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
 doc/design_review.rst with its state in doc/review.rst.
 
+## Revisions
+
+| revision | database | change | sign-off |
+| --- | --- | --- | --- |
+| v1.2 (tag) | run16_eco_ant | none to the frozen RTL | `SIGNOFF PASS crombec: 30 passed` (`--release`) |
+| slot-recovery | functional ECO on v1.2's database | eco/slot_recovery/rtl.patch: a slot shows content again after a missed pixel | not yet built |
+
 **The chip is signed off: `SIGNOFF PASS crombec: 29 passed`** (not
 applicable: frozen, rebuilt, levels, faults, record). The closing run is
 run 16 (runs/sixth_signoff.rst): one `make signoff FLOW_VARIANT=run16
@@ -122,55 +129,22 @@ finding or a failing test.
 ## Open
 
 - core_clk skew is 0.471 ns at slow and 0.364 ns at fast against the plan's
-  budgets of 0.40 and 0.20 ns (doc/plan.rst, "Clock tree budget"), with
-  setup and hold met in every mode and corner. Three attempts, each at a
-  cause read from the tree: run 13b's tree changes (0.601 ns), run 14's leaf
-  buffers for registers on branch buffers and split root fanout (0.507 ns),
-  and run 15 on the same tree (0.501 before the ECO, 0.471 after; run 16
-  repeats run 15). What limits it is the list memories' registers at the
-  north edge: on sign-off's slow extraction (flow/trials/clock_sinks.tcl,
-  runs/excerpts/run16_eco_ant_clock_sinks.txt) 10,189 of 10,436 register
-  clock pins arrive within 2.60 to 2.85 ns, while u_list0, u_list1 and
-  u_list0's collar reach 3.13 ns through their leaves at y = 3,047 to
-  3,273 um and list 0's gated read clock; without those 348 pins the
-  spread is 0.283 ns (0.520 ns with them on that extraction, 0.471 ns on
-  the flow's, runs/excerpts/run16_eco_ant_clock.txt). Their branches end
-  in one long hop: level-8 tree buffers in the centre band (y = 2,073 to
-  2,330 um) drive leaf buffers at y = 3,030 to 3,275 um, 850 to 1,514 um
-  away, and the farthest leaf of clkbuf_8_175_0 sees a 0.69 ns slew and
-  0.32 ns of wire at slow (flow/trials/clock_branch_geometry.py,
-  runs/excerpts/run16_eco_ant_clock_branches.txt; 43 tree nets have a hop
-  over 400 um). A repeater on each such hop, tried at the tree stage on
-  run16's 4_cts.odb (flow/trials/hop_repeaters.tcl,
-  runs/excerpts/run16_hop_repeater_trial.txt), made the stage's estimate
-  worse, 0.446 to 0.846 ns, with list 0's read registers 0.40 ns later:
-  that estimate gives the hops little wire delay, so a repeater only adds
-  a stage. The fix has to be judged on extracted parasitics, as an ECO on
-  the routed database, and was not made in this session.
-- vin_clk's mean latency is 0.347 ns after core_clk's at slow and 0.056 ns
-  at fast (run16_eco_ant, 6_final_clock.txt), against the plan's 0.1 ns at
-  both corners (doc/plan.rst, "Clock tree budget"). Shift and capture,
-  which time the two clocks together, meet setup and hold at every corner
-  in the sign-off, and the capture simulation passes with 2 ns of skew
-  either way; the tree stage does not yet balance vin_clk to core_clk's mean.
-- The tree stage leaves tck's leaf buffers up to 905 um from the TAP's
-  registers; the ECO moves them (16 in run 16). The same move belongs in
-  the tree stage.
-- The ECO's antenna rounds leave nets whose diodes the router joins on
-  Metal3; `make eco-antenna` puts diodes under the gates' columns
-  afterwards (2 in run 16). The ECO itself should place them so.
-- Sign-off's notes on run16_eco_ant, each a limit of what was checked: the
-  RTL-to-netlist comparison rests on 20,000 random cycles for 108 of 34,446
-  compare points (blend outputs), so it is not a full proof there; the
-  macros and the kit's pad cells are black boxes in DRC and LVS; the pads'
-  own current is left out of the drop; the antenna rule is not checked on
-  the inputs of the bond pads and output pads, whose LEF has no gate area.
-- The four-state reset check asserts ``trst_n`` with ``rst_n`` at power-up,
-  the board rule; a board that leaves ``trst_n`` high cannot be shown by a
-  four-state simulation.
-- One RTL fault is listed in runs/bench.rst: a slot that misses one pixel
-  misses the rest of its line. Its strict test is kept out of the bench
-  runs while the RTL is frozen, and stands there as a listed miss.
+  0.40 and 0.20 ns, with setup and hold met; three attempts and the cause,
+  the north list memories' long clock hops, are in runs/sixth_signoff.rst
+  ("Clock tree").
+- vin_clk's mean latency is 0.347 ns after core_clk's at slow (0.056 ns at
+  fast) against the plan's 0.1 ns; runs/sixth_signoff.rst ("Clock tree").
+- The ECO, not the tree stage, moves tck's leaf buffers to the TAP (16, up
+  to 905 um) and the last ECO, not the first, places column diodes (2);
+  runs/sixth_signoff.rst ("ECO work that belongs in earlier stages").
+- Sign-off's five notes on run16_eco_ant, each a limit of what was checked
+  (108 of 34,446 compare points rest on random cycles, for example), are in
+  runs/sixth_signoff.rst ("Whole sign-off on run16_eco_ant").
+- The four-state reset check assumes the board rule (``trst_n`` asserted
+  with ``rst_n`` at power-up); runs/sixth_signoff.rst ("Own checks").
+- Slot misses after an underflow (v1.2's listed RTL fault; the strict
+  recovery run fails on v1.2, 158 to 160 misses per slot on line 0): fixed
+  in the slot-recovery revision, see runs/bench.rst.
 - Four mutants of 30 and one control mutant of 20 survive; runs/bench.rst
   gives for each why no test at the pins catches it.
 
