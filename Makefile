@@ -192,12 +192,17 @@ mbist-drop:
 
 # SIGN-OFF RUN
 
-# make signoff builds the chip to GDS from this checkout, applies the ECO and
-# then the last antenna and load ECO on the routed database, and runs the
-# sign-off command with --record and the project's own checks on the last
-# ECO's database, side by side. It fails when
-# any of them fails; every check runs, so that one run reports them all.
+# make signoff builds release v1.2's chip to GDS from this checkout, applies
+# the ECO and then the last antenna and load ECO on the routed database.
+# Then two branches run side by side: v1.2's sign-off with --record and the
+# project's own checks on the last ECO's database, and the slot-recovery ECO
+# on that database followed by its own sign-off and the same own checks on
+# the ECO's database. It fails when any of them fails; every check runs, so
+# that one run reports them all. Thread counts are fixed, so that a run
+# repeats the last one.
 SIGNOFF_CORES ?= 11
+BASE_SIGNOFF_CORES = 6
+SLOT_SIGNOFF_CORES = 6
 SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant
 OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop
 
@@ -206,11 +211,23 @@ signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final gds
 	$(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
 	$(MAKE) --no-print-directory eco-antenna ANTENNA_BASE=$(FLOW_VARIANT)_eco ANTENNA_VARIANT=$(SIGNOFF_VARIANT)
-	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	mkdir -p build/signoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) SIGNOFF_CORES=$(BASE_SIGNOFF_CORES) \
+		> build/signoff/$(SIGNOFF_VARIANT)_checks.log 2>&1 & \
+	base_pid=$$!; \
+	{ $(MAKE) --no-print-directory slot-eco SLOT_ECO_BASE=$(SIGNOFF_VARIANT) \
+		&& $(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_slot \
+			SIGNOFF_CONFIG=$(SLOT_ECO_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
+			SIGNOFF_CORES=$(SLOT_SIGNOFF_CORES); } || status=1; \
+	wait $$base_pid || status=1; \
+	echo "release v1.2, $(SIGNOFF_VARIANT):"; \
+	grep -E ": (PASS|FAIL)$$|^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(SIGNOFF_VARIANT)_checks.log; \
+	exit $$status
 
 signoff-checks:
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --record \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_DEFINES) -j $(SIGNOFF_CORES) --record \
 		--out build/signoff/$(FLOW_VARIANT) > build/signoff/$(FLOW_VARIANT).log 2>&1 & \
 	signoff_pid=$$!; status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -342,11 +359,12 @@ SLOT_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SLOT_ECO_CORES ?= 6
 SLOT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(SLOT_ECO_VARIANT) \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(SLOT_ECO_CORES)
 
 .PHONY: slot-eco slot-eco-synth
 slot-eco-synth: slot-eco-sources
@@ -365,7 +383,7 @@ slot-eco: slot-eco-synth
 		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ECO_LOGS)/6_0_export.log 2>&1
 	python3 $(SLOT_ECO_DIR)/netlist_patch.py --liberty $(word 1,$(SLOT_ECO_LIBERTY)) \
 		--new $(SLOT_ECO_RESULTS)/slot_eco_new.json --database $(SLOT_ECO_RESULTS)/slot_eco_database.json \
-		--scope '^u_core/g_stage\[[0-9]\]\.u_slot/' --jobs $(NUM_CORES) --limit 1200 \
+		--scope '^u_core/g_stage\[[0-9]\]\.u_slot/' --jobs $(SLOT_ECO_CORES) --limit 1200 \
 		--out $(SLOT_ECO_RESULTS)/slot_eco_patch.json > $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
 	grep -v "^patch: u_core" $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
 	SLOT_ECO_PATCH=$(SLOT_ECO_RESULTS)/slot_eco_patch.json \
@@ -373,3 +391,9 @@ slot-eco: slot-eco-synth
 	grep "^slot eco" $(SLOT_ECO_LOGS)/6_0_slot_eco.log
 	$(SLOT_ECO_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(SLOT_ECO_VARIANT)
+
+# the ECO revision's picture, with the cells that the ECO added in red
+.PHONY: slot-eco-picture
+slot-eco-picture:
+	$(PYTHON_EXE) $(SLOT_ECO_DIR)/layout_marks.py $(SLOT_ECO_RESULTS)/6_final.gds \
+		$(SLOT_ECO_REPORTS)/slot_eco_added.txt runs/$(SLOT_ECO_VARIANT)_layout.png 600

@@ -144,3 +144,28 @@ reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clo
 start = "build/flow/results/ihp-sg13g2/crombec/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on v1.2's signed-off database: only the slots' changed logic, its routing and the fill around it may differ"
+
+# The patch's size, read on a trial of the netlist patch on run17's placed
+# database before the first ECO run: 384 register inputs driven again, 869
+# cells copied from the new netlist and 994 dead ones removed, with about 120
+# buffers from the repair of the new logic and some antenna diodes.
+[[goal]]
+figure = "cells_added"
+max = 1300
+[[goal]]
+figure = "cells_removed"
+max = 1300
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
+
+# v1.2 has +0.200 ns of setup (the crossbar's rotation, which the ECO does
+# not touch) and +0.045 ns of hold. The new paths are repaired with 0.2 ns
+# of setup and 0.1 ns of hold margin on placement estimates; their
+# neighbours' wires may move when the router passes again.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03

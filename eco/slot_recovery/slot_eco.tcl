@@ -374,6 +374,20 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# cells that the ECO added, for the records and the layout picture
+set stream [open $::env(REPORTS_DIR)/slot_eco_added.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $old_places [$inst getName]] || [regexp {^sg13g2_(fill|decap)_} $master] } {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $stream [format "%s %s %.2f %.2f %.2f %.2f" [$inst getName] $master \
+    [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
+    [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
+}
+close $stream
+
 estimate_parasitics -global_routing
 slot_report end
 
