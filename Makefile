@@ -342,7 +342,12 @@ slot-eco-sources:
 		patch -p1 --no-backup-if-mismatch -d $(SLOT_ECO_SOURCES) < $$patch || exit 1; \
 	done
 
+# The revision's model tests, its slot unit bench (which must fail on
+# v1.2's cdu_slot.v) and the sign-off's lock, design and bench on the copy.
 check-slot-eco: slot-eco-sources
+	cd $(SLOT_ECO_SOURCES) && python3 model/test_model.py
+	$(SLOT_ECO_DIR)/slot_unit.sh
+	$(SLOT_ECO_DIR)/slot_unit.sh --expect-fail
 	signoff run $(SLOT_ECO_CONFIG) --only lock,design,bench --out build/signoff/slot_eco_bench
 
 # The ECO resynthesises the patched RTL with v1.2's settings, finds the

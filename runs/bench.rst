@@ -135,20 +135,15 @@ Survivors
        cycles after its own read and the binner writes the other memory,
        so only power changes
 
-Open: slot misses after an underflow
-====================================
+Slot misses after an underflow (v1.2)
+=====================================
 
-The late line 0 frame found a misbehaviour of the slot, which stays open
-as a listed miss. After one miss a slot misses every later pixel of the
-line while pixel events come every second core cycle. Each late pixel is
-discarded in the cycle before the next event, so the pixel behind it
-reaches the head one cycle before that event, too late for the red product
-(``head_steady``), and the event misses again. In the frame above, slots 1
-to 5 show transparent over all of line 0 (158 to 160 misses each), although
-their words arrive within the first span. The interface rule holds, but the
-plan's "the pixels after it keep their places" is met only in place, not in
-content. The strict form of the test asserts that line 0 is right from
-x = 64 on:
+Release v1.2 keeps this as a listed miss. After one miss a slot misses every
+later pixel of the line while pixel events come every second core cycle,
+because each late pixel is discarded in the cycle before the next event and
+the pixel behind it then reaches the head too late for that event. The
+slot-recovery revision fixes it (see `Slot recovery ECO`_). The strict run
+on v1.2's RTL and bench, as recorded for the release:
 
 .. code-block:: text
 
@@ -160,10 +155,345 @@ x = 64 on:
    64 pixels of line 0 showed a slot transparent
    BENCH FAIL
 
-It is not among the bench runs, since the RTL is frozen and a failing run
-would stop the mutants check.
-
 Below 202 ``vin_clk`` cycles from VSYNC to the first DE, row 0 is not binned
 in time, the fetch then runs behind the video and the frame's overlays are
 wrong over many lines (5,011 pixels at 201 cycles, all 10,560 at 197). The
 specification leaves those frames undefined.
+
+Slot recovery ECO
+=================
+
+The slot-recovery revision drops a missed pixel that already stands at the
+head in its event cycle (eco/slot_recovery/rtl.patch). Its bench, model and
+unit testbench are the patches tb.patch, model.patch and tb_unit.patch
+beside it, which ``make slot-eco-sources`` applies to a copy under
+build/eco/slot_recovery. The figures below are from that copy.
+
+Strict recovery run
+-------------------
+
+The twelfth bench run, ``+test=passthrough +check_recovery``, now locks to
+the video and goes straight to ten frames of the case slot_recovery, whose
+first DE comes 204, 205, 206, 207, 208, 209, 210, 211, 260 and 511
+``vin_clk`` cycles after VSYNC, in that order. The passthrough checks and
+the single workload frame at 204 cycles stay in the run without
+``+check_recovery``. In every frame line 0 must match the model from x = 64
+on, each pixel below x = 64 must be the model's value with some set of
+slots transparent, and every other line must be exact. SLOT_UNDERFLOW is
+read after line 0, must be set exactly in a frame with a pixel that
+differed, and is cleared before the next frame.
+
+The case slot_recovery has the workload's six layers, so the same words
+come late, but its pixels are drawn so that every set of missed slots
+changes every pixel of line 0's first span (model/make_cases.py of the
+revision, output in tests/cases/slot_recovery; run in the copy, it gives the
+same files). With the workload's own
+pixels, a tenth of them at alpha 0, a miss can leave the pixel as it is.
+At 208 cycles one such miss set SLOT_UNDERFLOW with no pixel changed, so
+the exact check needs this case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first DE (``vin_clk`` cycles)
+     - pixels of line 0 with a slot transparent
+     - slot misses
+     - v1.2
+   * - 204
+     - 13
+     - 29
+     - fails, 96 pixels differ from x = 64 on
+   * - 205
+     - 10
+     - 18
+     - fails, 96
+   * - 206
+     - 4
+     - 8
+     - fails, 96
+   * - 207
+     - 1
+     - 2
+     - fails, 96
+   * - 208
+     - 1
+     - 1
+     - fails, 93
+   * - 209, 210, 211, 260, 511
+     - 0
+     - 0
+     - passes
+
+SLOT_UNDERFLOW read as expected in all ten frames, on both revisions. We
+counted the slot misses in a build of the same bench with a monitor bound
+into each slot, which is not kept. All 58 fall on x = 0 to 12 of line 0.
+21 of them stood at the head in their event cycle and were dropped there,
+the path that the revision adds, and 6 fell in the cycle in which the slot
+took a command. A slot owed up to 4 pixels and missed up to 13 in a row,
+and 49 words arrived while a slot was behind, 29 of them in event cycles
+and 20 between events. No miss falls on the last pixel of a span or in the
+cycle in which the unpacker takes the next command, since every miss ends
+by x = 12 and the first span's last pixel is x = 63. One frame at each
+count from 204 to 511, with the workload's pixels, showed misses only from
+204 to 208.
+
+The run simulates 2.748 ms, against 1.742 ms before. Run one at a time at
+a load of about 3, the twelve runs took 32.4 s together, the strict run
+4.0 s of it. The sign-off's own runs, four at a time, took 51 s and 52 s in
+all in the two checks below, which the command notes as over its advice of
+40 s. The check before this change gave 30.3 s, with 2.5 s for the strict
+run, and the eleven other runs are now 1.1 to 2.1 times slower as well, so
+most of the rise comes from the machine's load.
+
+``make check-slot-eco``:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 69 s
+           note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+
+The same bench built against v1.2's rtl/ (the sign-off's command lines for
+the patched copy, with rtl/ in place of its rtl folder) fails the strict
+run:
+
+.. code-block:: text
+
+   $ obj/bench +verilator+seed+1 +test=passthrough +check_recovery +period_ns=8.6806
+   ERROR at 665113.680 ns [late words on line 0] pixel (64, 0): out 08641, model 22991 (set 1, input 00440)
+   ERROR at 665131.040 ns [late words on line 0] pixel (65, 0): out 15353, model 2762b (set 1, input 01501)
+   ERROR at 868538.160 ns [late words on line 0] frame 3: 96 pixels differ from set 1
+   ERROR at 1076632.480 ns [late words on line 0] frame 4: 96 pixels differ from set 1
+   ERROR at 1284744.160 ns [late words on line 0] frame 5: 96 pixels differ from set 1
+   ERROR at 1492873.200 ns [late words on line 0] frame 6: 96 pixels differ from set 1
+   ERROR at 1701019.600 ns [late words on line 0] frame 7: 93 pixels differ from set 1
+   ERROR at 2747810.240 ns [late words on line 0] frame 3 (first DE 204 vin_clk cycles after VSYNC): showed set -1, expected set 1
+   first DE 204 cycles after VSYNC: 64 pixels of line 0 showed a slot transparent
+   first DE 209 cycles after VSYNC: 0 pixels of line 0 showed a slot transparent
+   55 errors
+   BENCH FAIL
+
+Unit testbench of the slot
+--------------------------
+
+The cases that the pins cannot reach are run on cdu_slot alone by
+tb/cdu_slot_tb.sv (tb_unit.patch) with Icarus::
+
+   make slot-eco-sources
+   eco/slot_recovery/slot_unit.sh                  # the revision's cdu_slot.v
+   eco/slot_recovery/slot_unit.sh --expect-fail    # v1.2's rtl/cdu_slot.v, which must fail
+
+The testbench acts as fetch, crossbar and panel timing. It offers span
+commands, grants each word request in the cycles that a case allows and
+returns the word four cycles later, and gives a pixel event every second
+cycle. Its reference applies the rule of doc/plan.rst ("Fetch and slots")
+cycle by cycle. From when each pixel could stand at the head, it predicts
+when the pixel reaches the head and when it leaves, which events show which
+pixel and which are transparent, and when ``underflow_set`` pulses. It
+checks every event's ``pr``, ``pg``, ``pb`` and ``inv`` and every cycle's
+``underflow_set``, and reads three signals inside the slot (``stage2_valid``,
+``stage2_move``, ``head_pop``) to place each fault. Every case also asserts
+that it reached the situation that it was written for. The image bytes are
+alphas of 1 to 255, so a shown pixel never looks transparent. SL-1 to SL-9
+below are the items of the slot-recovery review in doc/design_review.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it sets up
+     - outcome on the revision
+     - v1.2
+   * - in_time
+     - two lines of 192 pixels with words in time and an inactive span
+     - all 256 pixels shown
+     - passes
+   * - first_word_event
+     - the first word in the event cycle four cycles before x = 0's event
+       (SL-1, SL-5)
+     - x = 0 dropped at the head, the rest shown
+     - fails
+   * - first_word_between
+     - the first word one cycle later, between two events (SL-5)
+     - x = 0 owed, x = 1 dropped at the head, shown from x = 2
+     - fails
+   * - two_drops
+     - x = 0 and 1 in two words, each at the head in its own event cycle
+       (SL-2)
+     - both dropped at the head, shown from x = 2
+     - fails
+   * - miss_at_push
+     - as first_word_between, with the next command pushed in the cycle of
+       the first miss
+     - two misses, then shown
+     - fails
+   * - span_end_at_head
+     - x = 63 at the head in its event cycle, as its span retires (SL-3)
+     - x = 63 alone missed
+     - fails
+   * - span_end_owed
+     - x = 56 to 63 late, so the span retires with pixels owed
+     - 37 misses up to 12 owed, including x = 63 and the next command's
+       first pixel, then shown
+     - fails
+   * - next_command_at_head
+     - x = 64, the next command's first pixel, at the head in its event
+       cycle (SL-4)
+     - x = 64 alone missed
+     - fails
+   * - next_command_owed
+     - the next command's words late
+     - 17 misses, then shown
+     - fails
+   * - late_word_event, late_word_between
+     - in mid-line, word 8 (x = 32 to 35) one event late, arriving in an
+       event cycle, or one and a half, arriving between events (SL-5)
+     - 4 and 5 misses, then shown
+     - fails
+   * - ceiling
+     - no word for 127 events (SL-6)
+     - owed reaches 127, every late pixel is dropped, the next line is
+       shown
+     - passes
+   * - beyond_ceiling
+     - no word for 128 events (SL-6)
+     - the 128th miss is not counted and the next line shows each pixel one
+       place late, as doc/plan.rst states
+     - passes
+   * - clear_at_miss, clear_after_miss
+     - ``clear`` in the cycle of a miss or the cycle after, and a command in
+       the next cycle (SL-7)
+     - no ``underflow_set`` for the miss in the clear cycle, the next line
+       shown
+     - passes
+   * - reset_owing, reset_at_drop
+     - ``rst_n`` in mid-line with 3 pixels owed, or in the cycle of a drop
+       at the head, and a command in the first cycle after it (SL-8)
+     - outputs at their reset values in reset, the command taken, the next
+       line shown
+     - passes
+   * - random_rotation, random_sparse
+     - 100 runs each of three random lines of 64 to 192 pixels, with random
+       commands offered 2 to 20 events before their span, and words granted
+       by the chip's rotation or in 35% of the cycles (SL-9)
+     - 16,088 needed pixels, 1,582 missed, 252 recoveries, no error
+     - 132 of 200 runs fail
+
+The testbench prints each line's outcome at the outputs, and the script
+passes it, with when each pixel could stand at the head and the events, to
+the revision's reference model (``slot_line`` in model/crombec_model.py),
+which must give the same pixel at every event.
+
+.. code-block:: text
+
+   $ eco/slot_recovery/slot_unit.sh
+   random cases: 200 runs, 0 failed, 14506 pixels shown, 1582 missed, 252 recoveries
+   SLOT BENCH PASS
+   model: 220 of 220 segments as the outputs showed
+   SLOT UNIT PASS
+
+   $ eco/slot_recovery/slot_unit.sh --expect-fail
+   ERROR [first_word_event] cycle 40: pixel 0 did not leave the head
+   ERROR [first_word_event] cycle 40: pixel 1 did not reach the head
+   ...
+   ERROR [first_word_event] cycle 43: output 0 0 0 inv ff, expected 3870 1978 5246 inv a9
+   ERROR [first_word_event] cycle 43: underflow_set 1, expected 0
+   ...
+   random cases: 200 runs, 132 failed, 14506 pixels shown, 1582 missed, 252 recoveries
+   24373 errors in 142 cases
+   SLOT BENCH FAIL
+   model: 87 of 220 segments as the outputs showed
+   the unit bench fails on /work/main/rtl/cdu_slot.v, as it must
+   SLOT UNIT PASS
+
+The ten directed cases that fail on v1.2 are those in which a missed pixel
+stands at the head in its event cycle. In the others every miss finds the
+head empty, or ``rst_n`` comes first.
+
+Reference model
+---------------
+
+``slot_line(ready, events)`` in the revision's model/crombec_model.py gives
+one slot's outcome over one line. Its inputs are, for each pixel, the first
+cycle in which it could stand at the head, and the cycles of the events that
+need a pixel, and it returns the pixel shown at each event (or none), with
+the cycles at which each pixel reached and left the head. Its tests in
+model/test_model.py (``cd build/eco/slot_recovery && python3
+model/test_model.py``, 22 tests passed) take the unit testbench's cases at
+the level of the rule: pixels in time, two misses in a row, a late word
+arriving in an event cycle and between events, a miss on a span's last
+pixel and on the next command's first, the ceiling and one miss past it,
+and a new line after ``clear`` or ``rst_n``. One more test holds the bound
+of doc/plan.rst. A slot owing n pixels whose pipeline can take a pixel in
+every cycle gets them at the head three, four and five cycles after the
+event and then in three cycles of every four, and it shows every needed
+pixel from the (2n + 5)th event on, for every n up to 126. With v1.2's
+drop (a missed pixel at the head counted as owed) the bound test and the
+two-misses test fail. The model does not write the unit testbench's
+expected outcome, because when a pixel can reach the head depends on the
+slot's own pipeline. The script gives the model each line that the
+testbench ran instead.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/crombec_slot_eco.toml --only
+lock,design,bench,coverage,mutants -j 3`` (14 minutes, beside a layout
+run):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 225 s
+           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 826 s
+
+   all      86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Coverage is 99.4% of lines (1,358 of 1,366) and 99.3% of branches (576 of
+580), as on v1.2, and no line or branch of cdu_slot.v is left. Two drawn
+mutants lie in the lines that the revision changes, and both are caught:
+27 (``&owed`` inverted in the owed count) by passthrough, and 103 in
+control (``take | drop`` stuck at 1 in ``head_pop``) by workload. Mutant
+26, beside them in the discard (``head_valid`` stuck at 0), is caught by
+the strict recovery run. No survivor lies in cdu_slot.v. v1.2's survivor
+28, the owed count that no longer saturates, is not drawn again, since the
+text of its expression changed. The unit testbench catches it in
+beyond_ceiling, and it fails with each of three more changes made by hand
+to the new lines (``~drop`` left out of the owed count, ``drop`` left out
+of ``head_pop``, and ``drop`` without the owed condition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test of the pins catches it
+   * - 6, 8, 22, 92 (control)
+     - as on v1.2 (`Survivors`_)
+     - as on v1.2
+   * - 31
+     - bit 9 of fetch's rounded width (``width + 63``) stuck at 0 when the
+       span count is loaded
+     - the bit is set only for frames 449 to 960 or 1,473 to 1,984 pixels
+       wide. The bench's frames are 100 and 160 pixels wide to keep the runs
+       short, and the panel's 1440 leaves the bit clear too (1440 + 63 =
+       0x5DF), so only a frame of such a width would show it, at more than
+       twice the bench's run time per frame
+
+What was not run
+----------------
+
+- The gate-level runs of the revision's bench (gatesim), and the rest of
+  its sign-off, on the ECO's database.
+- ``make check`` runs v1.2's model tests, not the revision's, and no make
+  target runs eco/slot_recovery/slot_unit.sh; both were run by hand here.
+- The counts of slot misses, drops and late words in the strict run come
+  from an instrumented build that is not kept; the bench itself sees only
+  the pixels at the pins.
+- The unit testbench reads three signals inside cdu_slot, so it serves the
+  slot's own revision and is not a sign-off bench.

@@ -466,8 +466,9 @@ def main():
             to_prove.append(key)
     print(f"patch: {len(shared)} sinks in both, {len(missing)} only in the new netlist, "
           f"{len(changed)} differ in simulation, {len(to_prove)} in scope to prove")
-    for key in missing[:20]:
-        print(f"patch: sink only in the new netlist: {key}")
+    # registers that the flow removed as unread, listed once per vector
+    for name in sorted({re.sub(r"\[\d+\]", "", key[1]) for key in missing}):
+        print(f"patch: only in the new netlist (removed by the flow): {name}")
     # Scan stitching rewires pins outside the patched units, so such
     # differences are listed and left as they are.
     for key in outside:
