@@ -285,3 +285,110 @@ summary, runs/excerpts/run16_eco_ant_worst_paths.txt the worst paths per
 mode, corner and check (``flow/worst_paths.py``),
 runs/excerpts/run16_eco_ant_clock.txt the clock report, and
 runs/run16_eco_ant_layout.png the layout picture (``make layout-picture``).
+
+Macro clock arrivals
+====================
+
+The plan places the SRAMs' clock pins 0.3 ns ahead of the core_clk
+registers' mean arrival at the slow corner (doc/plan.rst, "Clock tree
+budget"). On v1.2's database u_bank2, u_bank3, u_bank4 and u_bank6 are
+within 0.06 ns of that aim and u_bank7 is 0.13 ns short of it. u_bank0
+arrives 1.45 ns and u_bank5 0.43 ns ahead of the mean, and u_bank1, u_list0
+and u_list1 arrive after it. Setup and hold are met at every macro pin. We
+list the offsets as open beside the core_clk skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock offset, slow (ns)
+     - clock offset, fast (ns)
+     - input setup, slow (ns)
+     - input hold, fast (ns)
+     - read data setup, slow (ns)
+   * - u_bank0
+     - -1.447
+     - -0.694
+     - +5.054
+     - +0.378
+     - +2.560
+   * - u_bank1
+     - +0.052
+     - +0.068
+     - +5.988
+     - +0.080
+     - +0.977
+   * - u_bank2
+     - -0.317
+     - -0.145
+     - +6.225
+     - +0.077
+     - +1.362
+   * - u_bank3
+     - -0.295
+     - -0.132
+     - +6.260
+     - +0.111
+     - +1.215
+   * - u_bank4
+     - -0.240
+     - -0.111
+     - +5.053
+     - +0.143
+     - +0.928
+   * - u_bank5
+     - -0.433
+     - -0.200
+     - +5.882
+     - +0.076
+     - +1.459
+   * - u_bank6
+     - -0.270
+     - -0.137
+     - +5.890
+     - +0.067
+     - +1.286
+   * - u_bank7
+     - -0.173
+     - -0.067
+     - +6.180
+     - +0.090
+     - +1.218
+   * - u_list0
+     - +0.087
+     - +0.083
+     - +5.932
+     - +0.074
+     - +1.259
+   * - u_list1
+     - +0.117
+     - +0.096
+     - +5.627
+     - +0.076
+     - +1.094
+
+The offset is the A_CLK arrival less the mean of the 10,436 rising-edge
+core_clk registers (2.699 ns at slow, 1.205 ns at fast). A_BIST_CLK is on
+the same net. Input setup and hold are the worst over the macro's input
+pins, functional and test port together, and read data setup is the worst
+path that starts at A_DOUT. Hold at the slow corner is at least +0.210 ns
+(u_list0).
+
+Every figure in the table comes from our own timing run,
+flow/trials/macro_slack.tcl on run17_eco_ant (v1.2's database, rebuilt
+figure for figure) with sign-off's extraction and the func SDC, one corner
+a session (runs/excerpts/run17_eco_ant_macro_slack.txt). The mbist SDC
+gives the same figures. They are not sign-off's figures, but each slack
+agrees within 1 ps with the endpoint slacks in sign-off's timing tables of
+the same extraction. The clock report
+(runs/excerpts/run16_eco_ant_clock.txt) gives offsets that differ from
+these by up to 0.05 ns, because it uses the flow's own extraction.
+
+For the next tree, read data has the least setup slack at every macro
+(0.93 to 1.46 ns at slow, u_bank0 aside), while every input keeps at least
+5.05 ns of setup. Bringing u_bank1, u_list0 and u_list1 to the aim, 0.35 to
+0.42 ns earlier, moves that much slack from their input setup to their read
+data and input hold. u_bank0 and u_bank5 can stay early at no cost at the
+macro, and moving u_bank0 to the aim would shift its clock about 0.56 ns
+later at fast (the aim scaled by the plan's factor of 2.2), more than its
++0.378 ns of input hold there.
