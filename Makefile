@@ -201,8 +201,8 @@ mbist-drop:
 # that one run reports them all. Thread counts are fixed, so that a run
 # repeats the last one.
 SIGNOFF_CORES ?= 11
-BASE_SIGNOFF_CORES = 6
-SLOT_SIGNOFF_CORES = 6
+BASE_SIGNOFF_CORES = 4
+SLOT_SIGNOFF_CORES = 10
 SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant
 OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop
 
@@ -364,7 +364,7 @@ SLOT_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-SLOT_ECO_CORES ?= 6
+SLOT_ECO_CORES = 12
 SLOT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
@@ -394,6 +394,9 @@ slot-eco: slot-eco-synth
 	SLOT_ECO_PATCH=$(SLOT_ECO_RESULTS)/slot_eco_patch.json \
 		$(SLOT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ECO_DIR)/slot_eco.tcl RUN_LOG_NAME_STEM=6_0_slot_eco > /dev/null
 	grep "^slot eco" $(SLOT_ECO_LOGS)/6_0_slot_eco.log
+	SLOT_ECO_START=$(SLOT_ECO_RESULTS)/slot_eco_database.json \
+		$(SLOT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ECO_DIR)/slot_eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_slot_eco_antenna > /dev/null
+	grep "^slot eco" $(SLOT_ECO_LOGS)/6_0_slot_eco_antenna.log
 	$(SLOT_ECO_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(SLOT_ECO_VARIANT)
 
@@ -402,3 +405,13 @@ slot-eco: slot-eco-synth
 slot-eco-picture:
 	$(PYTHON_EXE) $(SLOT_ECO_DIR)/layout_marks.py $(SLOT_ECO_RESULTS)/6_final.gds \
 		$(SLOT_ECO_REPORTS)/slot_eco_added.txt runs/$(SLOT_ECO_VARIANT)_layout.png 600
+
+# The [frozen] table of the ECO's sign-off, from exports of v1.2's final
+# database and the ECO's; written by hand after an ECO run whose cells
+# changed, and committed.
+.PHONY: slot-eco-frozen
+slot-eco-frozen:
+	EXPORT_ODB=$(SLOT_ECO_RESULTS)/6_final.odb EXPORT_JSON=$(SLOT_ECO_RESULTS)/slot_eco_final.json \
+		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ECO_LOGS)/6_export_final.log 2>&1
+	python3 $(SLOT_ECO_DIR)/frozen_except.py $(SLOT_ECO_BASE) $(SLOT_ECO_RESULTS)/slot_eco_database.json \
+		$(SLOT_ECO_RESULTS)/slot_eco_final.json signoff/crombec_slot_eco_frozen.toml

@@ -402,49 +402,8 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_slot_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/slot_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# ANTENNAS
-
-set antenna_round 0
-while { [check_antennas -report_file $::env(REPORTS_DIR)/slot_eco_antennas_$antenna_round.log] > 0 && $antenna_round < 3 } {
-  repair_antennas -iterations 3 -ratio_margin 30
-  detailed_route -output_drc $::env(REPORTS_DIR)/slot_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_round
-}
-puts "slot eco: antenna repair rounds $antenna_round"
-
-# FILL
-
-set firmed {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus FIRM
-    lappend firmed $inst
-  }
-}
-detailed_placement
-foreach inst $firmed {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# cells that the ECO added, for the records and the layout picture
-set stream [open $::env(REPORTS_DIR)/slot_eco_added.txt w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [dict exists $old_places [$inst getName]] || [regexp {^sg13g2_(fill|decap)_} $master] } {
-    continue
-  }
-  set box [$inst getBBox]
-  puts $stream [format "%s %s %.2f %.2f %.2f %.2f" [$inst getName] $master \
-    [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
-    [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
-}
-close $stream
-
-estimate_parasitics -global_routing
-slot_report end
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The antenna rounds run in a session of their own (slot_eco_antenna.tcl):
+# in this one, after the repair, the diodes that repair_antennas added were
+# not found by the router (DRT-0297 on run17_eco_ant_slot's first run).
+orfs_write_db $::env(RESULTS_DIR)/6_0_slot_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_slot_routed.sdc

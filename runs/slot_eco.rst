@@ -1,0 +1,108 @@
+==========================================================
+Run 17: v1.2 rebuilt and the slot-recovery ECO on it
+==========================================================
+
+Run 17 rebuilds release v1.2 from a clean checkout and applies the
+slot-recovery ECO to its final database. The RTL change is
+eco/slot_recovery/rtl.patch: a missed pixel that already stands at the
+head of a slot's pixel pipeline is dropped in its event cycle, so the pixel
+behind it can be ready for the next event (doc/plan.rst, "Fetch and
+slots"; runs/bench.rst, "Slot recovery ECO").
+
+v1.2 rebuilt
+============
+
+The flow stages, ``make eco`` and ``make eco-antenna`` ran as ``make
+signoff`` runs them, at 12 threads, with an empty build folder, from 14:36
+to 18:05 UTC on 2026-12-24 (commits a494b05 to 5e8070b, which change no
+file that the flow reads). Every figure they print equals run 16's
+(runs/sixth_signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - logic cells without buffers, flops
+     - 54,156, 11,035
+     - 54,156, 11,035
+   * - ECO start on sign-off's extraction: setup, hold
+     - +0.174, -0.054 ns
+     - +0.174, -0.054 ns
+   * - ECO: buffers made ``sg13g2_buf_4``, tck leaf buffers moved
+     - 89, 16
+     - 89, 16
+   * - last ECO: resized drivers, column diodes, rounds
+     - 1 (``u_core/_280_``), 2, 1
+     - 1 (``u_core/_280_``), 2, 1
+
+The timing group of sign-off on run17_eco_ant (``signoff run
+signoff/crombec.toml -D variant=run17_eco_ant --only timing``) gave the
+figures of the "before" column below. The whole v1.2 sign-off was not run
+again in this session; run 16 and the release run on run16_eco_ant are its
+record.
+
+Netlist patch
+=============
+
+No tool computes a functional patch, so the ECO finds it
+(eco/slot_recovery/netlist_patch.py). The patched RTL is synthesised with
+v1.2's settings (54,219 logic cells against 54,156). Every register, macro,
+pad and port has the same name in the new netlist and in v1.2's final
+database, so each input pin of a register, macro or pad is compared by
+name. Simulation signatures over 4,096 biased random patterns, from the
+same values at every register, macro and pad output, sort the pins; every
+register input in the six slots whose signature agrees is then proved equal
+or not by a SAT solver (yices-sat) over the logic cones of both netlists,
+since the change only acts when a pixel is missed and random patterns
+rarely reach that. For a changed pin, the new netlist's gates are copied
+towards the registers until a net is reached that the database already has
+with the same function, again proved by the solver; a net found in the
+other polarity costs one inverter. Synthesis buffers are not copied.
+
+.. code-block:: text
+
+   patch: 384 sinks changed
+   patch: 869 new cells, 384 pins driven again, 557 of 1867 candidate nets proved equal
+
+The 384 register inputs are the ones the RTL change reaches in each of the
+six slots: ``owed[0]``, ``head_valid``, ``head_alpha`` (8), ``head_color``
+(18), ``stage2_valid``, ``stage2_product`` (16), ``stage2_color`` (18) and
+``stage1_valid``, 64 a slot. ``head_steady`` and ``owed[1..6]`` are proved
+unchanged, as the RTL says (a drop only happens in an event cycle, with
+``owed`` at 0). Outside the slots only the eight scan-out pads differ from
+the new netlist; scan stitching wired them after synthesis, and they are
+left as they are. The gates that the copied logic leaves without loads,
+with their antenna diodes, are removed: 994 cells. No register is added, so
+the scan chains are unchanged.
+
+Placement and repair
+====================
+
+The new cells start at the mean of the placed cells they connect to, and
+the legaliser moves only them. Three ways of making room were tried on
+run17's routed database before the ECO ran on run17_eco_ant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on run17
+     - result
+   * - all 106,223 decap cells taken out, put back afterwards where free
+     - new cells moved at most 24 um, but putting the decap cells back,
+       after the repair, had not ended after 15 minutes (every
+       ``dbInst_create`` spent seconds in the name table)
+   * - every decap cell held
+     - the legaliser moved new cells up to 378 um, and the repair stopped
+       with RSZ-3006 on an old net whose loads were dont_touch
+   * - decap cells in the 12 x 8 um tiles round each new cell's start taken
+       out, put back before the repair where free
+     - 3,251 taken out, 2,628 back in 4 s, new cells moved at most 24.6 um
+
+The repair works on the new logic only: every other cell and net of v1.2
+is dont_touch, except the nets that reach a new cell, their old loads and
+the registers driven again. On placement estimates with both corners
+loaded, the changed registers went from -1.127 ns of setup to +0.220 ns
+(122 buffers in 24 nets, the copied gates come at synthesis sizes), with
++0.218 ns of hold; no old cell was resized.

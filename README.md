@@ -62,7 +62,11 @@ floorplan check (pinout, die shape, macro orientation and keep-outs,
 utilization, signal layers) and the routed utilization script, each with a
 bad input that must fail; the scan chain
 check with its bad inputs; and the four-state reset check with its bad
-input.
+input. For the slot-recovery revision it applies the patches of
+eco/slot_recovery to a copy under build/eco/slot_recovery and runs the
+revision's model tests, its slot unit bench (which must fail on v1.2's
+slot) and the sign-off's lock, design and bench checks of
+signoff/crombec_slot_eco.toml, the strict recovery run among them.
 
 Other targets: `make synth floorplan place cts route final gds` (the flow,
 results under build/flow; `gds` adds the seal ring and fill), `make
@@ -72,8 +76,16 @@ variant), `make eco-antenna` (the last antenna and load repair on the ECO's
 database, into the `eco_ant` variant), `make handoff` (GDS, netlist, SPEF and
 Liberty per corner, per-mode SDC and abstract LEF under build/handoff), `make utilization` and `make
 scan-wire` (on the routed database), `make mbist-sim` (MBIST through the TAP
-with one macro corrupted), `make scan-sim`, `make capture-sim`, `make mbist-sim`, `make mbist-drop` (netlist simulations and the MBIST drop on the routed chip), `make signoff` (the chip, both ECO stages, the sign-off and the own checks).
-The sign-off is `signoff run signoff/crombec.toml` after `make gds`.
+with one macro corrupted), `make scan-sim`, `make capture-sim`, `make mbist-sim`, `make mbist-drop` (netlist simulations and the MBIST drop on the routed chip), `make signoff` (v1.2's chip, both ECO stages, its sign-off and own checks, and beside them
+the slot-recovery ECO with its own sign-off and the same own checks), `make
+slot-eco SLOT_ECO_BASE=VARIANT` (the slot-recovery ECO on a final database,
+into `VARIANT_slot`), `make slot-eco-frozen` (its sign-off's list of removed
+and moved cells) and `make slot-eco-picture`. `make handoff` builds either
+revision's views: `FLOW_VARIANT=run17_eco_ant_slot
+SIGNOFF_CONFIG=signoff/crombec_slot_eco.toml` for the ECO revision.
+The sign-off is `signoff run signoff/crombec.toml` after `make gds`, and
+`signoff run signoff/crombec_slot_eco.toml -D base=VARIANT -D
+variant=VARIANT_slot` for the ECO revision.
 
 ## Targets
 
@@ -132,6 +144,12 @@ finding or a failing test.
   0.40 and 0.20 ns, with setup and hold met; three attempts and the cause,
   the north list memories' long clock hops, are in runs/sixth_signoff.rst
   ("Clock tree").
+- The SRAM clock pins are not where the plan places them, 0.3 ns ahead of
+  the core_clk registers' mean at slow: u_bank0 arrives 1.45 ns and u_bank5
+  0.43 ns ahead, and u_bank1, u_list0 and u_list1 0.05 to 0.12 ns after it.
+  Setup and hold are met at every macro pin (read data at least +0.928 ns
+  at slow, input hold at least +0.067 ns at fast); runs/sixth_signoff.rst
+  ("Macro clock arrivals").
 - vin_clk's mean latency is 0.347 ns after core_clk's at slow (0.056 ns at
   fast) against the plan's 0.1 ns; runs/sixth_signoff.rst ("Clock tree").
 - The ECO, not the tree stage, moves tck's leaf buffers to the TAP (16, up
