@@ -231,6 +231,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc, 3 of 3)
      - 1.294
      - 53.0% routed
+   * - 17
+     - slot_eco.rst
+     - v1.2 rebuilt from a clean checkout to run17_eco_ant (every figure as run 16; sign-off timing group passes); slot-recovery ECO into run17_eco_ant_slot: 869 cells copied, 994 removed, 122 repair buffers, routed with 0 router violations, 7 nets over the antenna rule; whole ECO sign-off not run
+     - 54,156 (ECO netlist 54,219)
+     - +0.200 (run17_eco_ant sign-off timing, func, slow)
+     - 0
+     - +0.045
+     - 0
+     - not run on the ECO
+     - 1.294
+     - 53.0% routed (run17_eco_ant)
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

@@ -106,3 +106,37 @@ the registers driven again. On placement estimates with both corners
 loaded, the changed registers went from -1.127 ns of setup to +0.220 ns
 (122 buffers in 24 nets, the copied gates come at synthesis sizes), with
 +0.218 ns of hold; no old cell was resized.
+
+Routing and antennas
+====================
+
+The first session destroys the wires of the 1,967 nets that the patch, the
+dead gates and the repair touched, and routes them again
+(``global_route -start_incremental`` to ``-end_incremental``, then
+``detailed_route``): the router's iterations went from 2,934 violations
+(on the run17 trial) and 44 to 0 on run17_eco_ant_slot. Seven nets are then
+over the antenna rule (check_antennas, slot_eco_antennas_0.log):
+
+.. code-block:: text
+
+   Net: u_core/g_stage\[5\].u_slot/_0569_
+   Net: eco_slot_net_eco_slot_322_Y
+   Net: eco_slot_net_eco_slot_434_Y
+   Net: eco_slot_net_eco_slot_502_Y
+   Net: eco_slot_net_eco_slot_640_Y
+   Net: eco_slot_net_eco_slot_785_Y
+   Net: eco_slot_net_eco_slot_868_Y
+
+Diodes did not serve. In the first session, ``repair_antennas`` inserted
+seven diodes and the next ``detailed_route`` stopped with ``[ERROR
+DRT-0297] inst ANTENNA_710 not found in db``. In a session of its own on
+the routed database it stopped again with ``[ERROR DRT-0106] Component pin
+ANTENNA_713/Y not found``, although ANTENNA_713 is an
+``sg13g2_antennanp`` whose only pin is A. In the same database every
+``dbInst`` create spends its time in the instance name table
+(``dbHashTable<_dbInst>::hasMember``, seen with gdb): putting back 3,242
+decap cells after the repair had not ended after 4 minutes where the same
+work before the repair took 4 s, and the final filler placement took over
+20 minutes. The cause was not found in this session. The antenna rounds
+now add jumpers only (``repair_antennas -jumper_only``); three rounds left
+the same seven nets over the rule.

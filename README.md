@@ -16,12 +16,17 @@ doc/design_review.rst with its state in doc/review.rst.
 
 ## Revisions
 
-| revision | database | change | sign-off |
-| --- | --- | --- | --- |
-| v1.2 (tag) | run16_eco_ant | none to the frozen RTL | `SIGNOFF PASS crombec: 30 passed` (`--release`) |
-| slot-recovery | functional ECO on v1.2's database | eco/slot_recovery/rtl.patch: a slot shows content again after a missed pixel | not yet built |
+| revision | commit | database | sign-off | what differs |
+| --- | --- | --- | --- | --- |
+| v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant, rebuilt figure for figure as run17_eco_ant | `SIGNOFF PASS crombec: 30 passed` (`--release`, run16_eco_ant) | the released chip |
+| slot-recovery | 5e8070b and later | run17_eco_ant_slot, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | not signed off: the ECO's sign-off has not yet run whole | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch); 869 cells copied in, 994 removed, 122 repair buffers |
 
-**The chip is signed off: `SIGNOFF PASS crombec: 29 passed`** (not
+The signed-off revision is v1.2. The slot-recovery revision is built and
+its bench, model, unit bench, mutants and coverage pass, but its database
+has seven nets over the antenna rule and its whole sign-off is still to be
+run, so v1.3 is not released (runs/slot_eco.rst, "Open").
+
+**Release v1.2 is signed off: `SIGNOFF PASS crombec: 29 passed`** (not
 applicable: frozen, rebuilt, levels, faults, record). The closing run is
 run 16 (runs/sixth_signoff.rst): one `make signoff FLOW_VARIANT=run16
 NUM_CORES=12 SIGNOFF_CORES=12` on commit 96ec624 with an empty build folder
@@ -87,7 +92,7 @@ The sign-off is `signoff run signoff/crombec.toml` after `make gds`, and
 `signoff run signoff/crombec_slot_eco.toml -D base=VARIANT -D
 variant=VARIANT_slot` for the ECO revision.
 
-## Targets
+## Targets (release v1.2)
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
