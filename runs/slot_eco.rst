@@ -140,3 +140,36 @@ work before the repair took 4 s, and the final filler placement took over
 20 minutes. The cause was not found in this session. The antenna rounds
 now add jumpers only (``repair_antennas -jumper_only``); three rounds left
 the same seven nets over the rule.
+
+Open
+====
+
+The slot-recovery revision is not signed off, and v1.3 is not tagged.
+
+- The ECO's database was not finished in this session. The second session
+  (slot_eco_antenna.tcl) was still in ``filler_placement`` after 40
+  minutes, for the slow instance creates above, when the session had to
+  end; 6_final.odb, the GDS and the picture of run17_eco_ant_slot do not
+  exist yet.
+- So neither ``signoff run signoff/crombec_slot_eco.toml`` nor the own
+  checks (utilization, scan wire, chains, shift, capture, four-state check,
+  MBIST, MBIST drop) ran on the ECO's database, and ``make slot-eco-frozen``
+  has not written the [frozen] table with its list of removed and moved
+  cells. signoff/crombec_slot_eco.toml still holds the [frozen] table
+  without that list; it includes the generated file once it exists.
+- Seven nets are over the antenna rule after the ECO's routing (above).
+- One ``make signoff`` from a clean checkout that runs both revisions was
+  not run; this session ran its parts by hand: the v1.2 flow and both ECO
+  stages (3 h 29 min at 12 threads), the timing group of v1.2's sign-off,
+  and the slot ECO stages.
+- The next attempt starts at the name table: find why every create is slow
+  after the first session's repair (a trial that writes and reads the
+  database after each step shows which step leaves it so), then put the
+  diodes back into the antenna rounds.
+
+What was run and passed on the revision: the bench with the strict
+recovery run (17 of 17), the model tests, the slot unit bench and its
+failing run on v1.2's slot, mutants (26 of 30, 19 of 20 in control) and
+coverage (99.4% of lines, 99.3% of branches), in runs/bench.rst; the
+netlist patch's SAT proofs, which the sign-off's equivalence check has not
+yet confirmed.

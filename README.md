@@ -19,12 +19,13 @@ doc/design_review.rst with its state in doc/review.rst.
 | revision | commit | database | sign-off | what differs |
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant, rebuilt figure for figure as run17_eco_ant | `SIGNOFF PASS crombec: 30 passed` (`--release`, run16_eco_ant) | the released chip |
-| slot-recovery | 5e8070b and later | run17_eco_ant_slot, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | not signed off: the ECO's sign-off has not yet run whole | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch); 869 cells copied in, 994 removed, 122 repair buffers |
+| slot-recovery | 5e8070b and later | run17_eco_ant_slot, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | not signed off: database unfinished, sign-off not run | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch); 869 cells copied in, 994 removed, 122 repair buffers |
 
 The signed-off revision is v1.2. The slot-recovery revision is built and
 its bench, model, unit bench, mutants and coverage pass, but its database
-has seven nets over the antenna rule and its whole sign-off is still to be
-run, so v1.3 is not released (runs/slot_eco.rst, "Open").
+was not finished in this run (the last session's filler placement), has
+seven nets over the antenna rule, and its sign-off has not run, so v1.3 is
+not released (runs/slot_eco.rst, "Open").
 
 **Release v1.2 is signed off: `SIGNOFF PASS crombec: 29 passed`** (not
 applicable: frozen, rebuilt, levels, faults, record). The closing run is
@@ -167,7 +168,9 @@ finding or a failing test.
   with ``rst_n`` at power-up); runs/sixth_signoff.rst ("Own checks").
 - Slot misses after an underflow (v1.2's listed RTL fault; the strict
   recovery run fails on v1.2, 158 to 160 misses per slot on line 0): fixed
-  in the slot-recovery revision, see runs/bench.rst.
+  in the slot-recovery revision (runs/bench.rst), which is built but not
+  signed off: its database was not finished and has seven nets over the
+  antenna rule; runs/slot_eco.rst ("Open").
 - Four mutants of 30 and one control mutant of 20 survive; runs/bench.rst
   gives for each why no test at the pins catches it.
 
