@@ -39,7 +39,10 @@ file that the flow reads). Every figure they print equals run 16's
 
 The timing group of sign-off on run17_eco_ant (``signoff run
 signoff/crombec.toml -D variant=run17_eco_ant --only timing``) gave the
-figures of the "before" column below. The whole v1.2 sign-off was not run
+same setup and hold slack as run 16, +0.200 and +0.045 ns
+(runs/excerpts/run17_eco_ant_timing_summary.txt, worst paths per mode and
+corner in runs/excerpts/run17_eco_ant_worst_paths.txt). These are the
+"before" figures of the ECO; its "after" figures do not exist yet. The whole v1.2 sign-off was not run
 again in this session; run 16 and the release run on run16_eco_ant are its
 record.
 
