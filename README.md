@@ -53,9 +53,10 @@ The hand-off views (`make handoff`) come from run16_eco_ant's database
 GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, and SPEF
 and Liberty for the slow, typical and fast corners, each corner's Liberty
 written in a session of its own.
-Continuous integration (`.ci/run`, `make check`) exited 0 in 19.1 minutes
-on commit 1745346 (a clean clone, empty HOME, machine otherwise idle); the
-commit after it changes only this paragraph.
+Continuous integration (`.ci/run`, `make check`) ran in 19.9 minutes on a
+clean clone of commit 2cceb16 with an empty HOME and ended with no error
+after its last step; the commits after it change only runs/ and this
+paragraph.
 
 ## Test command
 
