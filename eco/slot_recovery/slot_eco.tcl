@@ -45,11 +45,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The held cells are kept by name: a handle of a cell that the ECO
+# destroys later must not be used again. On run17_eco_ant_slot's first run,
+# setting the placement status through the handles of the dead and decap
+# cells destroyed below corrupted the database's instance name table, so that
+# filler_placement and the router's lookups hung or failed afterwards.
 set held {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus FIRM
-    lappend held $inst
+    lappend held [$inst getName]
   }
 }
 
@@ -271,7 +276,7 @@ foreach decap $decaps {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    lappend held $inst
+    lappend held $name
     dict set old_places $name $location
     incr restored
   }
@@ -367,8 +372,11 @@ foreach name [dict keys $free_insts] {
 puts "slot eco: $resized old cells resized"
 detailed_placement
 slot_report repaired
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach name $held {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # ROUTE
@@ -402,8 +410,7 @@ global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_slot_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/slot_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# The antenna rounds run in a session of their own (slot_eco_antenna.tcl):
-# in this one, after the repair, the diodes that repair_antennas added were
-# not found by the router (DRT-0297 on run17_eco_ant_slot's first run).
+# The antenna rounds and the fill run in a session of their own
+# (slot_eco_antenna.tcl), which starts from the database saved here.
 orfs_write_db $::env(RESULTS_DIR)/6_0_slot_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_0_slot_routed.sdc
