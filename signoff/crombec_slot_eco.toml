@@ -1,4 +1,4 @@
-include = "signoff/crombec.limits.toml"
+include = ["signoff/crombec.limits.toml", "signoff/crombec_slot_eco_frozen.toml"]
 design = "eco/slot_recovery/design.json"
 patience = 6
 
@@ -140,10 +140,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the other"
 
 # ECO
-[frozen]
-start = "build/flow/results/ihp-sg13g2/crombec/$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "functional ECO on v1.2's signed-off database: only the slots' changed logic, its routing and the fill around it may differ"
+# The [frozen] table, with every cell of v1.2 that the ECO removed, is
+# generated: signoff/crombec_slot_eco_frozen.toml (make slot-eco-frozen).
 
 # The patch's size, read on a trial of the netlist patch on run17's placed
 # database before the first ECO run: 384 register inputs driven again, 869
