@@ -170,13 +170,22 @@ close $stream
 # PLACEMENT OF THE NEW CELLS
 
 # Each new cell starts at the mean of the cells it connects to that already
-# have a place, and the legaliser moves only new cells.
-proc connected_places { inst placed } {
+# have a place, and the legaliser moves only new cells. Nets with more than
+# ten pins count only where a cell has no other placed neighbour: on
+# run17_eco_ant_slot's first ECO, the copies of one slot's gates that read a
+# buffered broadcast net (net27762, eight loads) started near its buffer,
+# 350 um from their slot, and the old inverter u_core/g_stage[4].u_slot/_3291_
+# then drove that wire on the crossbar's path into u_bank1 (setup -0.351 ns
+# at slow in sign-off).
+proc connected_places { inst placed limit } {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 } {
+      continue
+    }
+    if { $limit > 0 && [llength [$net getITerms]] > $limit } {
       continue
     }
     foreach other [$net getITerms] {
@@ -198,10 +207,11 @@ foreach inst [$block getInsts] {
   }
 }
 set waiting $new_insts
+set limit 10
 while { $waiting ne {} } {
   set next {}
   foreach inst $waiting {
-    lassign [connected_places $inst $placed] xs ys
+    lassign [connected_places $inst $placed $limit] xs ys
     if { $xs eq {} } {
       lappend next $inst
       continue
@@ -213,7 +223,12 @@ while { $waiting ne {} } {
     dict set placed [$inst getName] [list $x $y]
   }
   if { [llength $next] == [llength $waiting] } {
-    error "slot eco: [llength $next] new cells connect to no placed cell"
+    if { $limit == 0 } {
+      error "slot eco: [llength $next] new cells connect to no placed cell"
+    }
+    set limit 0
+  } else {
+    set limit 10
   }
   set waiting $next
 }
@@ -300,6 +315,11 @@ proc slot_report { stage } {
   puts "slot eco $stage: setup WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd max] }]] ns,\
     hold WNS [format %.3f [expr { 1e9 * [sta::worst_slack_cmd min] }]] ns;\
     changed registers setup [format %.3f [dict get $worst max]] ns, hold [format %.3f [dict get $worst min]] ns"
+  # get_property gives the slack in ns, worst_slack_cmd in seconds
+  foreach path [find_timing_paths -path_delay max -group_path_count 3 -sort_by_slack] {
+    puts "slot eco $stage: setup [format %.3f [get_property $path slack]] ns from\
+      [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
 }
 slot_report placed
 
