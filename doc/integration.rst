@@ -41,7 +41,7 @@ Loads
 The delay tables of ``sg13g2_IOPadTriOut16mA``, the pad of ``tdo`` and
 ``spi_miso``, end at 10 pF, and the pad's own pin adds 0.25 pF. Run 12 timed
 these pins at 10 pF, so both pads saw 10.25 pF, beyond their tables. A host
-SPI input or a JTAG connector with its trace stays below 8 pF, so we set
+SPI input or a JTAG connector with its trace stays below 8 pF, so the project sets
 8 pF as the board rule for these pins and for ``irq`` alongside them, and
 sign-off times the three pins at 8 pF.
 

@@ -19,7 +19,7 @@ leaves every two core cycles.
 Normal operation
 ================
 
-We expect the host to do the following after power-up.
+The host is expected to do the following after power-up.
 
 #. Hold ``rst_n`` low with ``trst_n`` low, release ``trst_n`` and then
    ``rst_n`` with ``core_clk`` running.
@@ -377,7 +377,7 @@ falls; every port 0 to 16 ns in shift and capture. Setup is checked at
 slow_1p08V_125C and hold at every corner, with 5% OCV, 0.26 ns setup and
 0.05 ns hold uncertainty.
 
-The specification leaves two figures open, which we fix as follows. Every
+The specification leaves two figures open, which this plan fixes as follows. Every
 crossing between clocks and every asynchronous pin (``rst_n``, ``trst_n``,
 ``spi_*``, ``irq``) is bounded to one core period, 8.68 ns, with no hold
 check. ``irq``, ``spi_miso`` and ``tdo`` are timed into 8 pF, a board rule

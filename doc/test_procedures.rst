@@ -438,7 +438,7 @@ seeding the signatures. From Run-Test/Idle the whole procedure takes 10 + 6
 Duration
 --------
 
-We counted the run from rtl/cdu_mbist_ctrl.v and rtl/cdu_mbist_collar.v.
+The run was counted from rtl/cdu_mbist_ctrl.v and rtl/cdu_mbist_collar.v.
 
 .. list-table::
    :header-rows: 1

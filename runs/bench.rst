@@ -126,7 +126,7 @@ Survivors
    * - 28
      - the slot's ``owed`` count no longer saturates at 127
      - after a miss each arriving pixel is discarded, so ``owed`` stays at
-       1 in every underflow we could make; 127 misses in a row need a slot
+       1 in every underflow that the bench could make; 127 misses in a row need a slot
        without any word for 127 pixel events
    * - 92 (control)
      - list memory 1's registered enable stuck at 1
@@ -224,8 +224,8 @@ the exact check needs this case.
      - 0
      - passes
 
-SLOT_UNDERFLOW read as expected in all ten frames, on both revisions. We
-counted the slot misses in a build of the same bench with a monitor bound
+SLOT_UNDERFLOW read as expected in all ten frames, on both revisions. The
+slot misses were counted in a build of the same bench with a monitor bound
 into each slot, which is not kept. All 58 fall on x = 0 to 12 of line 0.
 21 of them stood at the head in their event cycle and were dropped there,
 the path that the revision adds, and 6 fell in the cycle in which the slot

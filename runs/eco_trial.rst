@@ -5,7 +5,7 @@ ECO on the routed database: run 12
 ``make eco ECO_BASE=run12 ECO_VARIANT=run12_eco NUM_CORES=4`` applied
 flow/eco.tcl to run 12's routed database (commit 3f32f96), the first time the
 stage ran to a GDS. Its one earlier trial, on run 9, had stopped after 70
-minutes of incremental global routing with GRT-0183. We then ran
+minutes of incremental global routing with GRT-0183. Sign-off then ran as
 ``signoff run signoff/crombec.toml -D variant=run12_eco --only
 slack,electrical,clocks -j 6`` on the result. This trial ran flow/eco.tcl
 and the flow SDC of commit 1622e42 with the ORFS extraction (6_final.spef);

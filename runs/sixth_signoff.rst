@@ -374,7 +374,7 @@ pins, functional and test port together, and read data setup is the worst
 path that starts at A_DOUT. Hold at the slow corner is at least +0.210 ns
 (u_list0).
 
-Every figure in the table comes from our own timing run,
+Every figure in the table comes from the project's own timing run,
 flow/trials/macro_slack.tcl on run17_eco_ant (v1.2's database, rebuilt
 figure for figure) with sign-off's extraction and the func SDC, one corner
 a session (runs/excerpts/run17_eco_ant_macro_slack.txt). The mbist SDC

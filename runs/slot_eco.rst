@@ -95,7 +95,8 @@ run17's routed database before the ECO ran on run17_eco_ant:
    * - all 106,223 decap cells taken out, put back afterwards where free
      - new cells moved at most 24 um, but putting the decap cells back,
        after the repair, had not ended after 15 minutes (every
-       ``dbInst_create`` spent seconds in the name table)
+       ``dbInst_create`` spent its time in the name table; see "Instance
+       name table" below for the cause)
    * - every decap cell held
      - the legaliser moved new cells up to 378 um, and the repair stopped
        with RSZ-3006 on an old net whose loads were dont_touch
@@ -103,76 +104,101 @@ run17's routed database before the ECO ran on run17_eco_ant:
        out, put back before the repair where free
      - 3,251 taken out, 2,628 back in 4 s, new cells moved at most 24.6 um
 
+Two ECO databases were built on run17_eco_ant in this session from the
+same netlist patch, both with the first session of slot_eco.tcl fixed as
+told under "Instance name table" below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run17_eco_ant_slot (first)
+     - run17_eco_ant_slot_b (second)
+   * - new cells' starting place
+     - mean of every placed neighbour
+     - nets of more than ten pins left out where a cell has other
+       placed neighbours
+   * - decap cells taken out, put back
+     - 3,242, 2,623
+     - 4,288, 3,644
+   * - repair_design buffers, old cells resized
+     - 121 in 24 nets, 0
+     - 120 in 23 nets, 0
+   * - changed registers after repair (placement estimate): setup, hold
+     - +0.220, +0.218 ns
+     - +1.210, +0.194 ns
+   * - nets routed again; router violations by iteration
+     - 1,967; 2,616, 1,121, 1,130, 44, 0
+     - 1,966; 1,954, 850, 935, 16, 0
+   * - nets over the antenna rule after routing
+     - 7
+     - 0
+   * - antenna diodes placed
+     - 11 in one round, then no net over the rule
+     - none needed
+   * - cells added (logic, buffers, diodes)
+     - 1,001
+     - 989
+   * - sign-off setup at slow in func
+     - -0.351 ns (below)
+     - see "Sign-off"
+
 The repair works on the new logic only: every other cell and net of v1.2
 is dont_touch, except the nets that reach a new cell, their old loads and
-the registers driven again. On placement estimates with both corners
-loaded, the changed registers went from -1.127 ns of setup to +0.220 ns
-(122 buffers in 24 nets, the copied gates come at synthesis sizes), with
-+0.218 ns of hold; no old cell was resized.
+the registers driven again. The placement and repair figures are from each
+variant's 6_0_slot_eco.log, with both corners loaded; they are not
+sign-off figures. The whole-design setup of -0.279 ns printed there is the
+path from ``vin_de`` into the scan enable of
+``u_core/u_video_out/vout_clk``, which these sessions time without the
+tree's real latency.
 
-Routing and antennas
-====================
-
-The first session destroys the wires of the 1,967 nets that the patch, the
-dead gates and the repair touched, and routes them again
-(``global_route -start_incremental`` to ``-end_incremental``, then
-``detailed_route``): the router's iterations went from 2,934 violations
-(on the run17 trial) and 44 to 0 on run17_eco_ant_slot. Seven nets are then
-over the antenna rule (check_antennas, slot_eco_antennas_0.log):
+In the first database the gates that read the buffered broadcast net
+net27762 (eight loads) started near its buffer at x = 1,112 um, and stayed
+up to 350 um from their slot. Its sign-off (``make signoff-checks
+FLOW_VARIANT=run17_eco_ant_slot``, started 22:28 UTC) failed two checks:
 
 .. code-block:: text
 
-   Net: u_core/g_stage\[5\].u_slot/_0569_
-   Net: eco_slot_net_eco_slot_322_Y
-   Net: eco_slot_net_eco_slot_434_Y
-   Net: eco_slot_net_eco_slot_502_Y
-   Net: eco_slot_net_eco_slot_640_Y
-   Net: eco_slot_net_eco_slot_785_Y
-   Net: eco_slot_net_eco_slot_868_Y
+   FAIL  slack        83 of 84 items passed, 320 s
+           fail setup/func/slow_1p08V_125C: -0.35127 ns (at least 0), u_core/g_stage[4].u_slot/stage2_valid$_DFF_PN0_/Q to u_core/u_bank1/wen_q$_DFF_PN0_/D; 9 of 22578 endpoints miss, by 1.272 ns in all
+   FAIL  frozen       5 of 6 items passed, 375 s
+           fail listed: 627 frozen.except names that match no change: FILLER_*, DECAP_24214, DECAP_24215, DECAP_24219, DECAP_24220 and 622 more
 
-Diodes did not serve. In the first session, ``repair_antennas`` inserted
-seven diodes and the next ``detailed_route`` stopped with ``[ERROR
-DRT-0297] inst ANTENNA_710 not found in db``. In a session of its own on
-the routed database it stopped again with ``[ERROR DRT-0106] Component pin
-ANTENNA_713/Y not found``, although ANTENNA_713 is an
-``sg13g2_antennanp`` whose only pin is A. In the same database every
-``dbInst`` create spends its time in the instance name table
-(``dbHashTable<_dbInst>::hasMember``, seen with gdb): putting back 3,242
-decap cells after the repair had not ended after 4 minutes where the same
-work before the repair took 4 s, and the final filler placement took over
-20 minutes. The cause was not found in this session. The antenna rounds
-now add jumpers only (``repair_antennas -jumper_only``); three rounds left
-the same seven nets over the rule.
+The setup path runs through the old inverter
+``u_core/g_stage[4].u_slot/_3291_`` (sg13g2_inv_1), whose net ``_0569_``
+the patch reuses as an input of eco_slot_633 at x = 1,262 um: the inverter
+drove 93.8 fF with a 0.48 ns slew, where in v1.2 it drove three loads
+beside it. The frozen check counts no decap or filler cell, and an except
+entry that matches no change is an error. The run's other 26 checks that
+ended passed, and all eight own checks passed on that database; its DRC
+was still running when the second database was ready and was not waited
+for. The second database fixes both: new cells start near the slot they
+serve, and the [frozen] list names only the 994 removed logic cells and
+diodes.
 
-Open
-====
+The first database's seven antenna nets were repaired by
+slot_eco_antenna.tcl as v1.2's last ECO does (flow/eco_antenna.tcl): each
+input pin of such a net gets an ``sg13g2_antennanp`` under its column in a
+row above or below, or in a free site up to eight sites aside where the
+column is taken. One round of 11 diodes left no net over the rule. On the
+second database that session found no net over the rule and only placed
+the fillers. The second database took 19 minutes for the first session
+(with the first database's sign-off beside it), 1.5 for the second, and 16
+for the report, GDS, seal ring and fill (22:38 to 23:14 UTC).
 
-The slot-recovery revision is not signed off, and v1.3 is not tagged.
+Instance name table
+===================
 
-- The ECO's database was not finished in this session. The second session
-  (slot_eco_antenna.tcl) was still in ``filler_placement`` after 40
-  minutes, for the slow instance creates above, when the session had to
-  end; 6_final.odb, the GDS and the picture of run17_eco_ant_slot do not
-  exist yet.
-- So neither ``signoff run signoff/crombec_slot_eco.toml`` nor the own
-  checks (utilization, scan wire, chains, shift, capture, four-state check,
-  MBIST, MBIST drop) ran on the ECO's database, and ``make slot-eco-frozen``
-  has not written the [frozen] table with its list of removed and moved
-  cells. signoff/crombec_slot_eco.toml still holds the [frozen] table
-  without that list; it includes the generated file once it exists.
-- Seven nets are over the antenna rule after the ECO's routing (above).
-- One ``make signoff`` from a clean checkout that runs both revisions was
-  not run; this session ran its parts by hand: the v1.2 flow and both ECO
-  stages (3 h 29 min at 12 threads), the timing group of v1.2's sign-off,
-  and the slot ECO stages.
-- The next attempt starts at the name table: find why every create is slow
-  after the first session's repair (a trial that writes and reads the
-  database after each step shows which step leaves it so), then put the
-  diodes back into the antenna rounds.
+The last session's attempt had stopped in the router (DRT-0297 ``inst
+ANTENNA_710 not found in db``, then DRT-0106) and in ``filler_placement``,
+which spent its time in ``dbHashTable<_dbInst>::hasMember``. Databases
+written after each step of the first session, each given a filler
+placement in a plain OpenROAD session, showed the cause: every database up
+to hold repair filled in under 1.1 s, and the one written after the next
+loop hung. That loop set the placement status of every held cell through a
+list of handles, and the list still held the dead gates and decap cells
+that the ECO had destroyed in between; writing through those handles
+damaged the database's instance name table. The held cells are now kept by
+name (commit 4e250d9), and filler placement on the first session's
+database takes 0.8 s, as on v1.2's.
 
-What was run and passed on the revision: the bench with the strict
-recovery run (17 of 17), the model tests, the slot unit bench and its
-failing run on v1.2's slot, mutants (26 of 30, 19 of 20 in control) and
-coverage (99.4% of lines, 99.3% of branches), in runs/bench.rst; the
-netlist patch's SAT proofs, which the sign-off's equivalence check has not
-yet confirmed.
