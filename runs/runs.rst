@@ -233,15 +233,15 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 17
      - slot_eco.rst
-     - v1.2 rebuilt from a clean checkout to run17_eco_ant (every figure as run 16; sign-off timing group passes); slot-recovery ECO into run17_eco_ant_slot: 869 cells copied, 994 removed, 122 repair buffers, routed with 0 router violations, 7 nets over the antenna rule; whole ECO sign-off not run
-     - 54,156 (ECO netlist 54,219)
-     - +0.200 (run17_eco_ant sign-off timing, func, slow)
+     - v1.2 rebuilt from a clean checkout to run17_eco_ant (every figure as run 16; sign-off timing group passes); slot-recovery ECO on it, second database run17_eco_ant_slot_b: 869 cells copied, 994 removed, 120 repair buffers, no v1.2 cell moved, routed with 0 router violations and no antenna net; its sign-off SIGNOFF PASS crombec_slot_eco, 30 checks, and every own check passes
+     - 54,156 (ECO netlist 54,199 in sign-off)
+     - +0.189 (run17_eco_ant_slot_b sign-off, func, slow; v1.2 +0.200)
      - 0
      - +0.045
      - 0
-     - not run on the ECO
+     - 0 (sign-off drc on run17_eco_ant_slot_b)
      - 1.294
-     - 53.0% routed (run17_eco_ant)
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
