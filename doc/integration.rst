@@ -177,6 +177,13 @@ miss, no net breaks the antenna rule, and DRC and LVS pass. What stays open
 against the project's own budgets (core_clk skew, vin_clk against core_clk's
 mean) is listed in the README under "Open".
 
+Release v1.3, the slot-recovery revision, is a functional ECO on v1.2's
+database (run17_eco_ant_slot_b): its release run on the configuration
+signoff/crombec_slot_eco.toml gave ``SIGNOFF PASS`` with every own check
+passing (runs/slot_eco.rst). Its pins, pin order, outline and the place of
+every v1.2 cell are unchanged; only the six slots' logic differs, as
+doc/plan.rst ("Fetch and slots") describes.
+
 MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
 drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the

@@ -306,6 +306,22 @@ LVS. The equivalence check proved all 10,841 registers' next states and
 the netlist patch. The first database's sign-off log ends after LVS with no
 DRC line and no verdict.
 
+Release
+-------
+
+``signoff run signoff/crombec_slot_eco.toml --release -D base=run17_eco_ant
+-D variant=run17_eco_ant_slot_b -j 14 --out
+build/signoff/run17_eco_ant_slot_b_release``, started at 00:31 UTC on
+2026-12-25 on commit 6b27a28 and ended at 01:13, gave the same figures and:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crombec_slot_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+(runs/excerpts/run17_eco_ant_slot_b_release_summary.txt). Release v1.3 is
+the slot-recovery revision on run17_eco_ant_slot_b; v1.2 stays tagged.
+
 Hand-off
 --------
 
