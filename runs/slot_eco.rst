@@ -42,8 +42,8 @@ signoff/crombec.toml -D variant=run17_eco_ant --only timing``) gave the
 same setup and hold slack as run 16, +0.200 and +0.045 ns
 (runs/excerpts/run17_eco_ant_timing_summary.txt, worst paths per mode and
 corner in runs/excerpts/run17_eco_ant_worst_paths.txt). These are the
-"before" figures of the ECO; its "after" figures do not exist yet. The whole v1.2 sign-off was not run
-again in this session; run 16 and the release run on run16_eco_ant are its
+"before" figures of the ECO; its "after" figures are under "Sign-off" below. The whole v1.2 sign-off was not run
+again on run17_eco_ant; run 16 and the release run on run16_eco_ant are its
 record.
 
 Netlist patch
@@ -104,7 +104,7 @@ run17's routed database before the ECO ran on run17_eco_ant:
        out, put back before the repair where free
      - 3,251 taken out, 2,628 back in 4 s, new cells moved at most 24.6 um
 
-Two ECO databases were built on run17_eco_ant in this session from the
+Two ECO databases were built on run17_eco_ant on 2026-12-24 from the
 same netlist patch, both with the first session of slot_eco.tcl fixed as
 told under "Instance name table" below:
 
@@ -335,7 +335,7 @@ Not done
 --------
 
 - One ``make signoff`` from a clean checkout that builds v1.2 and then the
-  ECO was not run in this session: the base flow alone takes about 3.5
+  ECO has not been run: the base flow alone takes about 3.5
   hours at 12 threads (run 17), and the ECO's sign-off 71 minutes, most of
   it the DRC deck. Its parts ran by hand as the target runs them, and its
   wall time is not measured. The estimate from the parts is 3 h 29 min
