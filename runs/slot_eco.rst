@@ -340,6 +340,8 @@ Not done
   it the DRC deck. Its parts ran by hand as the target runs them, and its
   wall time is not measured. The estimate from the parts is 3 h 29 min
   for v1.2's flow and ECO stages, then the longer of v1.2's sign-off and
-  the ECO (36 minutes) plus its sign-off (71 minutes): about 5 h 20 min.
+  the ECO (about 40 minutes: synthesis and netlist patch a few, its two
+  sessions, report and GDS 36) plus its sign-off (71 minutes): about
+  5 h 20 min.
 - v1.2's whole sign-off was not run again on run17_eco_ant; run 16's
   release run is its record.
