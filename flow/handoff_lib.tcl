@@ -10,7 +10,30 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(HANDOFF_SPEF)
-read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# write_timing_model counts an input's driving cell into every arc from that
+# input, so the model is written from a copy of the SDC without the
+# set_driving_cell lines; the mode SDCs of the hand-off keep them.
+set sdc_in [open $::env(RESULTS_DIR)/6_1_fill.sdc r]
+set sdc_lines [split [read $sdc_in] "\n"]
+close $sdc_in
+set sdc_copy $::env(HANDOFF_DIR)/handoff_lib_$corner.sdc
+set sdc_out [open $sdc_copy w]
+set dropped 0
+foreach line $sdc_lines {
+  if { [string match "set_driving_cell *" $line] } {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_out
+if { $dropped == 0 } {
+  puts "handoff: no set_driving_cell line in 6_1_fill.sdc; the SDC is not the one expected"
+  exit 1
+}
+puts "handoff: $dropped set_driving_cell lines left out of the model's SDC"
+read_sdc $sdc_copy
+file delete $sdc_copy
 set_propagated_clock [all_clocks]
 # write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]
