@@ -331,6 +331,15 @@ revision's views under build/handoff at 00:20 UTC: crombec_top.gds (seal
 ring and fill), crombec_top.lef, crombec_top.v, Liberty and SPEF for the
 slow, typical and fast corners, and SDC for func, shift, capture and mbist.
 
+On 2026-12-25 (02:08 to 02:18 UTC) ``make handoff`` with the same
+arguments and NUM_CORES=2 wrote the views again after commit fd3a5eb, which
+writes each corner's Liberty from a copy of the flow SDC without its 31
+``set_driving_cell`` lines: write_timing_model counted the board driver
+(sg13g2_buf_4) into every arc from an input. In the fast view the core_clk
+arc went from 0.500 to 0.403 ns, tdo from 2.622 to 2.447 ns, and the setup
+arcs of the inputs by about 20 ps; the mode SDCs of the hand-off keep the
+driving cells.
+
 Not done
 --------
 

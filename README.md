@@ -33,7 +33,9 @@ parts ran as the target runs them (runs/slot_eco.rst, "Not done").
 The hand-off views (`make handoff`: GDS with seal ring and fill, abstract
 LEF, netlist, SDC per mode, SPEF and Liberty per corner) come from the
 signed-off database of each revision; each corner's Liberty is written in a
-session of its own. Continuous integration (`.ci/run`, `make check`) ran in
+session of its own, from the flow SDC without its `set_driving_cell` lines,
+so that no arc carries the board driver's delay (commit fd3a5eb: 97 ps off
+the core_clk arc of v1.3's fast view). Continuous integration (`.ci/run`, `make check`) ran in
 20.8 minutes (exit code 0) on a clean clone of commit db042cf with an
 empty HOME, with the v1.3 release run still running beside it for its
 first nine minutes; the commits after it change only documentation and
