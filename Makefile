@@ -194,15 +194,19 @@ mbist-drop:
 
 # make signoff builds release v1.2's chip to GDS from this checkout, applies
 # the ECO and then the last antenna and load ECO on the routed database.
-# Then two branches run side by side: v1.2's sign-off with --record and the
-# project's own checks on the last ECO's database, and the slot-recovery ECO
-# on that database followed by its own sign-off and the same own checks on
-# the ECO's database. It fails when any of them fails; every check runs, so
-# that one run reports them all. Thread counts are fixed, so that a run
-# repeats the last one.
+# Then v1.2's sign-off with --record and the project's own checks on the last
+# ECO's database run beside the slot-recovery ECO on that database; the
+# ECO's own sign-off and the same own checks on the ECO's database follow
+# once both have ended. It fails when any of them fails; every check that
+# can run runs, so that one run reports them all. Thread counts are fixed,
+# so that a run repeats the last one.
+# The two sign-off runs never overlap: run side by side on 2026-12-25 (clone
+# of 16b210c) they took 48 GB with their layout decks (12.2 and 9.0 GB in
+# the two signoff processes, 24 GB in seven klayout processes), and the
+# kernel stopped the ECO's sign-off for want of memory (runs/slot_eco.rst).
 SIGNOFF_CORES ?= 11
-BASE_SIGNOFF_CORES = 4
-SLOT_SIGNOFF_CORES = 10
+BASE_SIGNOFF_CORES = 8
+SLOT_SIGNOFF_CORES = 11
 SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant
 OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop
 
@@ -216,11 +220,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) SIGNOFF_CORES=$(BASE_SIGNOFF_CORES) \
 		> build/signoff/$(SIGNOFF_VARIANT)_checks.log 2>&1 & \
 	base_pid=$$!; \
-	{ $(MAKE) --no-print-directory slot-eco SLOT_ECO_BASE=$(SIGNOFF_VARIANT) \
-		&& $(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_slot \
-			SIGNOFF_CONFIG=$(SLOT_ECO_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
-			SIGNOFF_CORES=$(SLOT_SIGNOFF_CORES); } || status=1; \
+	$(MAKE) --no-print-directory slot-eco SLOT_ECO_BASE=$(SIGNOFF_VARIANT); slot_status=$$?; \
 	wait $$base_pid || status=1; \
+	if [ $$slot_status -eq 0 ]; then \
+		$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_slot \
+			SIGNOFF_CONFIG=$(SLOT_ECO_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
+			SIGNOFF_CORES=$(SLOT_SIGNOFF_CORES) || status=1; \
+	else echo "slot-eco: FAIL"; status=1; fi; \
 	echo "release v1.2, $(SIGNOFF_VARIANT):"; \
 	grep -E ": (PASS|FAIL)$$|^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(SIGNOFF_VARIANT)_checks.log; \
 	exit $$status

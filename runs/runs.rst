@@ -242,6 +242,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc on run17_eco_ant_slot_b)
      - 1.294
      - 53.0% routed
+   * - 18 (rel13)
+     - slot_eco.rst
+     - one make signoff from a clean clone of 16b210c, 5 h 7 min: rel13_eco_ant and rel13_eco_ant_slot identical to run17_eco_ant and run17_eco_ant_slot_b (DEF and netlist); v1.2's sign-off SIGNOFF PASS crombec, 28 checks, every own check on both databases PASS; the ECO's sign-off stopped by the kernel for want of memory after 22 checks
+     - 54,156
+     - +0.200 (rel13_eco_ant sign-off, func, slow)
+     - 0
+     - +0.045
+     - 0
+     - 0 (sign-off drc on rel13_eco_ant)
+     - 1.294
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

@@ -340,17 +340,62 @@ arc went from 0.500 to 0.403 ns, tdo from 2.622 to 2.447 ns, and the setup
 arcs of the inputs by about 20 ps; the mode SDCs of the hand-off keep the
 driving cells.
 
+make signoff from a clean checkout (2026-12-25)
+-----------------------------------------------
+
+``make signoff FLOW_VARIANT=rel13 NUM_CORES=12`` ran on a clean clone of
+16b210c with an empty build folder, from 02:05:12 to 07:12:39 UTC: 18,447 s
+(5 h 7 min), exit status 2. It did not pass in one piece: the kernel
+stopped the ECO's sign-off for want of memory. Excerpt:
+runs/excerpts/rel13_make_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - UTC
+     - result
+   * - v1.2 flow, ECO and last ECO to rel13_eco_ant
+     - 02:05 to 05:30 (3 h 25 min)
+     - ``eco end: setup WNS 1.089 ns, hold WNS -0.401 ns`` as in runs 16
+       and 17; 6_final.def and 6_final.v identical to run17_eco_ant's
+   * - v1.2 sign-off with ``--record``, -j 4, with the own checks beside it
+     - 05:30 to 07:12 (1 h 42 min)
+     - ``SIGNOFF PASS crombec: 28 passed`` (lock N/A: the clone has no lock
+       folder beside it); every own check PASS; the 15 figures recorded in
+       runs/signoff.csv equal the committed ones (setup +0.19952, hold
+       +0.044876 ns, 110.48 mW, 58,610 synthesised cells)
+   * - slot-eco on rel13_eco_ant (12 threads)
+     - 05:30 to 06:02 (32 min)
+     - 869 cells added, 994 removed, 0 old cells resized, no antenna net;
+       6_final.def and 6_final.v identical to run17_eco_ant_slot_b's, so
+       the sign-off and release runs of run17_eco_ant_slot_b judged this
+       database
+   * - ECO sign-off with ``--record``, -j 10, own checks beside it
+     - 06:02 to 06:21, stopped
+     - 22 checks passed up to power (frozen, slack, bench 17 of 17 among
+       them); every own check PASS; at 06:21:16 the kernel's out-of-memory
+       killer stopped the signoff process (12.2 GB resident), so routing,
+       drc, lvs, ir, gatesim, mutants, rtl, goals and record did not run in
+       this run and the make target failed
+
+At 06:21 both sign-off runs were in their layout checks: the two signoff
+processes held 12.2 and 9.0 GB, seven klayout processes 24 GB, with the
+machine's 47 GB. The target now runs the ECO's sign-off only after v1.2's
+has ended (v1.2's at -j 8 beside slot-eco, the ECO's at -j 11). The
+estimate for that order, from this run's parts and the ECO sign-off of
+2026-12-24 (71 minutes at -j 11): 3 h 25 min, then about 50 minutes for
+v1.2's sign-off (run at -j 12 in 49 minutes in the v1.2 clean run), then
+71 minutes: about 5 h 30 min. The new order has not been run.
+
+A run of the checks that the stopped sign-off left out, ``signoff run
+signoff/crombec_slot_eco.toml -D variant=rel13_eco_ant_slot -D
+base=rel13_eco_ant --only routing,drc,lvs,ir,gatesim,mutants,rtl -j 14``,
+started at 07:13 UTC in the clone; RESULT_REST
+
 Not done
 --------
 
-- One ``make signoff`` from a clean checkout that builds v1.2 and then the
-  ECO has not been run: the base flow alone takes about 3.5
-  hours at 12 threads (run 17), and the ECO's sign-off 71 minutes, most of
-  it the DRC deck. Its parts ran by hand as the target runs them, and its
-  wall time is not measured. The estimate from the parts is 3 h 29 min
-  for v1.2's flow and ECO stages, then the longer of v1.2's sign-off and
-  the ECO (about 40 minutes: synthesis and netlist patch a few, its two
-  sessions, report and GDS 36) plus its sign-off (71 minutes): about
-  5 h 20 min.
-- v1.2's whole sign-off was not run again on run17_eco_ant; run 16's
-  release run is its record.
+- One ``make signoff`` from a clean checkout that passes through both
+  revisions: the run of 2026-12-25 (above) failed on memory in the ECO's
+  sign-off, and the target's new order has not been run.

@@ -19,7 +19,7 @@ runs/ (runs/runs.rst lists them).
 
 | revision | commit | database | sign-off | what differs |
 | --- | --- | --- | --- | --- |
-| v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant rebuilds it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
+| v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
 
 Both revisions are signed off; v1.3 is the one released. Its ECO on
@@ -27,8 +27,12 @@ run17_eco_ant kept the ports, pins, outline and the place of every v1.2
 cell; setup went from +0.200 to +0.189 ns and hold stayed +0.045 ns
 (runs/excerpts/run17_eco_ant_slot_b_slack_table.txt). The strict recovery
 run passes on v1.3 and fails on v1.2 (runs/bench.rst). One `make signoff`
-from a clean checkout through both revisions was not run in one piece; its
-parts ran as the target runs them (runs/slot_eco.rst, "Not done").
+from a clean clone of 16b210c (2026-12-25, 5 h 7 min) rebuilt both
+databases identical to the signed-off ones, passed v1.2's whole sign-off
+and every own check on both, and failed when the kernel stopped the ECO's
+sign-off for want of memory, both sign-offs being in their layout decks;
+the target now runs the two sign-offs one after the other, an order not yet
+run (runs/slot_eco.rst, "make signoff from a clean checkout").
 
 The hand-off views (`make handoff`: GDS with seal ring and fill, abstract
 LEF, netlist, SDC per mode, SPEF and Liberty per corner) come from the
@@ -56,8 +60,9 @@ slot) and the lock, design and bench checks of signoff/crombec_slot_eco.toml.
 
 `make signoff` builds v1.2 from this checkout (`synth floorplan place cts
 route final gds`, `eco`, `eco-antenna`), then runs v1.2's sign-off with
-`--record` and its own checks beside the slot-recovery ECO (`slot-eco`) and
-the ECO's sign-off and own checks; it fails when either fails. The own
+`--record` and its own checks beside the slot-recovery ECO (`slot-eco`),
+and after both the ECO's sign-off and own checks; it fails when either
+fails. The own
 checks are `utilization scan-wire scan-check-routed scan-sim capture-sim
 xcheck-netlist mbist-sim mbist-drop`. Other targets: `route-trial`,
 `handoff` (either revision: `FLOW_VARIANT=run17_eco_ant_slot_b
@@ -97,9 +102,10 @@ signoff/crombec_slot_eco.toml -D base=VARIANT -D variant=VARIANT_slot`.
 
 ## Open
 
-- One `make signoff` from a clean checkout through v1.2 and the ECO has
-  not run in one piece; the parts measured add up to about 5 h 20 min
-  (runs/slot_eco.rst, "Not done").
+- One `make signoff` from a clean checkout through both revisions has not
+  passed: on 2026-12-25 it ran 5 h 7 min and the ECO's sign-off ran out of
+  memory beside v1.2's; the new order (about 5 h 30 min) is not yet run
+  (runs/slot_eco.rst).
 - core_clk skew 0.471 ns at slow and 0.364 ns at fast against the plan's
   0.40 and 0.20 ns, setup and hold met; runs/sixth_signoff.rst ("Clock tree").
 - SRAM clock pins against the registers' mean at slow: u_bank0 -1.447 ns,
