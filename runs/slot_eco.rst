@@ -394,7 +394,7 @@ base=rel13_eco_ant --only routing,drc,lvs,ir,gatesim,mutants,rtl -j 14``,
 started at 07:13 UTC in the clone, alone on the machine. By 07:55 it had
 given PASS for routing (5 of 5), gatesim (24 of 24), mutants (2 of 2, the
 same five survivors as in runs/bench.rst), ir (2 of 2), rtl (7 of 7) and lvs
-(26 of 26); drc had not ended, and the run was stopped with the session at
+(26 of 26); drc had not ended, and the run was stopped before it ended, at
 landing, so its verdict is SIGNOFF PARTIAL at best and nothing in it counts
 as sign-off. DRC on this database is judged by the sign-off and release
 runs of the identical run17_eco_ant_slot_b.
