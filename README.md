@@ -39,11 +39,10 @@ LEF, netlist, SDC per mode, SPEF and Liberty per corner) come from the
 signed-off database of each revision; each corner's Liberty is written in a
 session of its own, from the flow SDC without its `set_driving_cell` lines,
 so that no arc carries the board driver's delay (commit fd3a5eb: 97 ps off
-the core_clk arc of v1.3's fast view). Continuous integration (`.ci/run`, `make check`) ran in
-20.8 minutes (exit code 0) on a clean clone of commit db042cf with an
-empty HOME, with the v1.3 release run still running beside it for its
-first nine minutes; the commits after it change only documentation and
-run records.
+the core_clk arc of v1.3's fast view).
+
+Continuous integration (`.ci/run`, `make check`) passed in 951 s
+(15.9 minutes) on the landing of commit 0db2493, with an empty HOME.
 
 ## Test command
 
