@@ -253,6 +253,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc on rel13_eco_ant)
      - 1.294
      - 53.0% routed
+   * - 19 (run19)
+     - slot_eco.rst
+     - one make signoff from a clean clone of 0db2493, 5 h 52 min, exit 0: run19_eco_ant and run19_eco_ant_slot identical to run17_eco_ant and run17_eco_ant_slot_b (DEF and netlist); SIGNOFF PASS crombec, 28 checks, and SIGNOFF PASS crombec_slot_eco, 29 checks; every own check on both databases PASS
+     - 54,156 (ECO netlist 54,199 in sign-off)
+     - +0.189 (run19_eco_ant_slot sign-off, func, slow; v1.2 +0.200)
+     - 0
+     - +0.045
+     - 0
+     - 0 (sign-off drc on both databases)
+     - 1.294
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

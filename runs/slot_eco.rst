@@ -399,9 +399,57 @@ landing, so its verdict is SIGNOFF PARTIAL at best and nothing in it counts
 as sign-off. DRC on this database is judged by the sign-off and release
 runs of the identical run17_eco_ant_slot_b.
 
+make signoff from a clean checkout, second run (2026-12-25)
+-----------------------------------------------------------
+
+``make signoff FLOW_VARIANT=run19 NUM_CORES=12`` ran on a clean clone of
+0db2493 (the target's new order, commit b3de0d7) with an empty build
+folder, from 08:25:40 to 14:18:08 UTC: 21,148 s (5 h 52 min), exit status
+0. Beside it ran only a memory sampler and file comparisons. Excerpt:
+runs/excerpts/run19_make_signoff.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - UTC
+     - result
+   * - v1.2 flow, ECO and last ECO to run19_eco_ant
+     - 08:25 to 11:54 (3 h 28 min)
+     - ``eco end: setup WNS 1.089 ns, hold WNS -0.401 ns`` as in runs 16
+       to 18; 6_final.def and 6_final.v identical to run17_eco_ant's
+   * - v1.2 sign-off with ``--record``, -j 8, with the own checks beside it
+     - 11:54 to 13:18 (1 h 24 min; drc last, at 5,043 s)
+     - ``SIGNOFF PASS crombec: 28 passed`` (lock N/A: the clone has no lock
+       folder beside it); every own check PASS; runs/signoff.csv unchanged
+       by ``--record`` (setup +0.19952, hold +0.044876 ns, 110.48 mW,
+       58,610 synthesised cells)
+   * - slot-eco on run19_eco_ant (12 threads), beside v1.2's sign-off
+     - 11:54 to 12:27 (33 min)
+     - 869 cells added, 994 removed, 0 old cells resized, no antenna net;
+       6_final.def and 6_final.v identical to run17_eco_ant_slot_b's
+   * - ECO sign-off with ``--record``, -j 11, own checks beside it
+     - 13:18 to 14:18 (1 h 0 min; drc last, at 3,582 s)
+     - ``SIGNOFF PASS crombec_slot_eco: 29 passed`` (lock N/A as above),
+       frozen 6 of 6, goals 7 of 7, bench 17 of 17, gatesim 24 of 24,
+       drc, lvs and antenna pass; every own check PASS; the 15 figures
+       (setup +0.18903, hold +0.044876 ns, 110.54 mW, 58,683 synthesised
+       cells) leave the committed rows of runs/signoff.csv unchanged
+
+Memory, sampled every 30 s with ``free`` and ``ps`` beside the run (not
+part of the target): the most in use was 41.9 GB of 47 GB at 12:43, with
+v1.2's sign-off alone at -j 8 in its layout decks (slot-eco had ended at
+12:27); in the ECO's sign-off at -j 11, 40.7 GB at 13:55. No process was
+killed.
+
+Wall time against the issue's "about six hours": met, 5 h 52 min. The two
+drc checks (84 and 60 minutes) are the longest parts of the sign-offs, and
+the memory figures above leave no room to run the two sign-offs side by
+side.
+
 Not done
 --------
 
-- One ``make signoff`` from a clean checkout that passes through both
-  revisions: the run of 2026-12-25 (above) failed on memory in the ECO's
-  sign-off, and the target's new order has not been run.
+- Nothing of the issue's list is left open. The first clean run of
+  ``make signoff`` (run 18) failed on memory; the second (run 19, above)
+  passed through both revisions in 5 h 52 min.

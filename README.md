@@ -27,12 +27,11 @@ run17_eco_ant kept the ports, pins, outline and the place of every v1.2
 cell; setup went from +0.200 to +0.189 ns and hold stayed +0.045 ns
 (runs/excerpts/run17_eco_ant_slot_b_slack_table.txt). The strict recovery
 run passes on v1.3 and fails on v1.2 (runs/bench.rst). One `make signoff`
-from a clean clone of 16b210c (2026-12-25, 5 h 7 min) rebuilt both
-databases identical to the signed-off ones, passed v1.2's whole sign-off
-and every own check on both, and failed when the kernel stopped the ECO's
-sign-off for want of memory, both sign-offs being in their layout decks;
-the target now runs the two sign-offs one after the other, an order not yet
-run (runs/slot_eco.rst, "make signoff from a clean checkout").
+from a clean clone of 0db2493 (run 19, 2026-12-25, 5 h 52 min, exit 0)
+rebuilt both databases identical to the signed-off ones and gave
+`SIGNOFF PASS crombec: 28 passed` and `SIGNOFF PASS crombec_slot_eco: 29
+passed`, with every own check passing on both (runs/slot_eco.rst, "make
+signoff from a clean checkout, second run").
 
 The hand-off views (`make handoff`: GDS with seal ring and fill, abstract
 LEF, netlist, SDC per mode, SPEF and Liberty per corner) come from the
@@ -101,10 +100,6 @@ signoff/crombec_slot_eco.toml -D base=VARIANT -D variant=VARIANT_slot`.
 
 ## Open
 
-- One `make signoff` from a clean checkout through both revisions has not
-  passed: on 2026-12-25 it ran 5 h 7 min and the ECO's sign-off ran out of
-  memory beside v1.2's; the new order (about 5 h 30 min) is not yet run
-  (runs/slot_eco.rst).
 - core_clk skew 0.471 ns at slow and 0.364 ns at fast against the plan's
   0.40 and 0.20 ns, setup and hold met; runs/sixth_signoff.rst ("Clock tree").
 - SRAM clock pins against the registers' mean at slow: u_bank0 -1.447 ns,
