@@ -447,6 +447,12 @@ drc checks (84 and 60 minutes) are the longest parts of the sign-offs, and
 the memory figures above leave no room to run the two sign-offs side by
 side.
 
+Since run19_eco_ant_slot's 6_final.def and 6_final.v are byte-identical to
+run17_eco_ant_slot_b's, the committed layout picture
+runs/run17_eco_ant_slot_b_layout.png and the excerpts of
+run17_eco_ant_slot_b (worst paths, slack table) show this run's database
+too; the GDS files were not compared byte for byte.
+
 Not done
 --------
 
