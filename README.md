@@ -40,8 +40,9 @@ session of its own, from the flow SDC without its `set_driving_cell` lines,
 so that no arc carries the board driver's delay (commit fd3a5eb: 97 ps off
 the core_clk arc of v1.3's fast view).
 
-Continuous integration (`.ci/run`, `make check`) passed in 951 s
-(15.9 minutes) on the landing of commit 0db2493, with an empty HOME.
+Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
+1,074 s (17.9 minutes) on a clean clone of commit e061e06 with an empty
+HOME; the commits after it change only run records and this README.
 
 ## Test command
 
