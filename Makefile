@@ -117,9 +117,11 @@ eco-antenna:
 
 # GDS with seal ring and fill, netlist, SPEF and Liberty per corner, SDC per
 # mode, and the chip's abstract LEF. The SPEF files are sign-off's own
-# extraction of the database (signoff run --only parasitics); each corner's
-# Liberty is written in a session of its own from its SPEF, since with
-# several corners loaded the fast view takes the slow corner's delays.
+# extraction of the database (signoff run --only parasitics). Each corner's
+# Liberty is written in a session of its own from its SPEF and the
+# functional mode's SDC as resolved for the hand-off, since with several
+# corners loaded the fast view takes the slow corner's delays; no arc may
+# join vin_de or vin_vsync to core_clk, as in functional operation.
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -129,7 +131,12 @@ HANDOFF_SPEF_DIR = $(CURDIR)/build/signoff/$(FLOW_VARIANT)_handoff_parasitics/pa
 handoff: $(CHIP_GDS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) PROJECT_DIR=$(CURDIR) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || exit 1; \
+		test -s $(HANDOFF_DIR)/crombec_top_$$mode.sdc || exit 1; \
+	done
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_DEFINES) --only parasitics -j $(NUM_CORES) \
 		--out build/signoff/$(FLOW_VARIANT)_handoff_parasitics > $(ORFS_LOGS)/handoff_parasitics.log 2>&1 \
 		|| (tail -5 $(ORFS_LOGS)/handoff_parasitics.log; exit 1)
 	for pair in $(HANDOFF_CORNERS); do \
@@ -139,13 +146,11 @@ handoff: $(CHIP_GDS)
 		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$$name.spef HANDOFF_DIR=$(HANDOFF_DIR) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_lib.tcl RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
 		test -s $(HANDOFF_DIR)/crombec_top_$$corner.lib || { echo "handoff: no Liberty for $$corner"; exit 1; }; \
+		python3 flow/liberty_arcs.py $(HANDOFF_DIR)/crombec_top_$$corner.lib --pin vin_de --pin vin_vsync \
+			--clock core_clk > $(ORFS_LOGS)/handoff_arcs_$$corner.log || { cat $(ORFS_LOGS)/handoff_arcs_$$corner.log; exit 1; }; \
+		grep -v "related to" $(ORFS_LOGS)/handoff_arcs_$$corner.log; \
 	done
 	test -s $(HANDOFF_DIR)/crombec_top.lef
-	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) PROJECT_DIR=$(CURDIR) \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode > /dev/null || exit 1; \
-		test -s $(HANDOFF_DIR)/crombec_top_$$mode.sdc || exit 1; \
-	done
 	cp $(CHIP_GDS) $(HANDOFF_DIR)/crombec_top.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/crombec_top.v
 	ls -l $(HANDOFF_DIR)
@@ -297,9 +302,9 @@ orfs-%:
 
 SIGNOFF_CONFIG = signoff/crombec.toml
 
-.PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck
+.PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck check-handoff
 
-check: check-model check-bench check-slot-eco check-place check-early check-floorplan check-scan xcheck
+check: check-model check-bench check-slot-eco check-place check-early check-floorplan check-scan xcheck check-handoff
 
 check-model:
 	python3 model/test_model.py
@@ -329,6 +334,12 @@ check-scan:
 xcheck:
 	flow/xcheck.sh
 	flow/xcheck.sh --expect-fail
+
+# the hand-off Liberty's arc check on a model with a vin_de arc to core_clk
+check-handoff:
+	python3 flow/liberty_arcs.py tests/cases/handoff_lib_bad/crombec_top_slow.lib --pin vin_de --pin vin_vsync \
+		--clock core_clk > build/handoff_arcs_bad.log 2>&1; \
+		status=$$?; grep "FAIL, vin_de has 1 arcs related to core_clk" build/handoff_arcs_bad.log && test $$status -ne 0
 
 
 # SLOT RECOVERY ECO (revision after v1.2)
