@@ -200,8 +200,8 @@ mbist-drop:
 # make signoff builds release v1.2's chip to GDS from this checkout, applies
 # the ECO and then the last antenna and load ECO on the routed database.
 # Then v1.2's sign-off with --record and the project's own checks on the last
-# ECO's database run beside the slot-recovery ECO on that database; the
-# ECO's own sign-off and the same own checks on the ECO's database follow
+# ECO's database run beside the slot-order revision's ECO on that database;
+# the revision's own sign-off and the same own checks on its database follow
 # once both have ended. It fails when any of them fails; every check that
 # can run runs, so that one run reports them all. Thread counts are fixed,
 # so that a run repeats the last one.
@@ -225,13 +225,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) SIGNOFF_CORES=$(BASE_SIGNOFF_CORES) \
 		> build/signoff/$(SIGNOFF_VARIANT)_checks.log 2>&1 & \
 	base_pid=$$!; \
-	$(MAKE) --no-print-directory slot-eco SLOT_ECO_BASE=$(SIGNOFF_VARIANT); slot_status=$$?; \
+	$(MAKE) --no-print-directory slot-order SLOT_ORDER_BASE=$(SIGNOFF_VARIANT); order_status=$$?; \
 	wait $$base_pid || status=1; \
-	if [ $$slot_status -eq 0 ]; then \
-		$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_slot \
-			SIGNOFF_CONFIG=$(SLOT_ECO_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
+	if [ $$order_status -eq 0 ]; then \
+		$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_order \
+			SIGNOFF_CONFIG=$(SLOT_ORDER_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
 			SIGNOFF_CORES=$(SLOT_SIGNOFF_CORES) || status=1; \
-	else echo "slot-eco: FAIL"; status=1; fi; \
+	else echo "slot-order: FAIL"; status=1; fi; \
 	echo "release v1.2, $(SIGNOFF_VARIANT):"; \
 	grep -E ": (PASS|FAIL)$$|^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(SIGNOFF_VARIANT)_checks.log; \
 	exit $$status
@@ -304,7 +304,7 @@ SIGNOFF_CONFIG = signoff/crombec.toml
 
 .PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck check-handoff
 
-check: check-model check-bench check-slot-eco check-place check-early check-floorplan check-scan xcheck check-handoff
+check: check-model check-bench check-slot-order check-place check-early check-floorplan check-scan xcheck check-handoff
 
 check-model:
 	python3 model/test_model.py
@@ -382,6 +382,9 @@ SLOT_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 SLOT_ECO_CORES = 12
+SLOT_ECO_PREPARE ?= slot-eco-sources
+SLOT_ECO_SCOPE ?= ^u_core/g_stage\[[0-9]\]\.u_slot/
+SLOT_ECO_LIMIT ?= 1200
 SLOT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
@@ -389,7 +392,7 @@ SLOT_ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(SLOT_ECO_CORES)
 
 .PHONY: slot-eco slot-eco-synth
-slot-eco-synth: slot-eco-sources
+slot-eco-synth: $(SLOT_ECO_PREPARE)
 	rm -rf $(SLOT_ECO_RESULTS) $(SLOT_ECO_REPORTS) $(SLOT_ECO_LOGS)
 	$(SLOT_ECO_FLOW) synth VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(SLOT_ECO_SOURCES)/rtl/*.v))"
 	$(MAKE) --no-print-directory cell-count FLOW_VARIANT=$(SLOT_ECO_VARIANT)
@@ -405,7 +408,7 @@ slot-eco: slot-eco-synth
 		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ECO_LOGS)/6_0_export.log 2>&1
 	python3 $(SLOT_ECO_DIR)/netlist_patch.py --liberty $(word 1,$(SLOT_ECO_LIBERTY)) \
 		--new $(SLOT_ECO_RESULTS)/slot_eco_new.json --database $(SLOT_ECO_RESULTS)/slot_eco_database.json \
-		--scope '^u_core/g_stage\[[0-9]\]\.u_slot/' --jobs $(SLOT_ECO_CORES) --limit 1200 \
+		--scope '$(SLOT_ECO_SCOPE)' --jobs $(SLOT_ECO_CORES) --limit $(SLOT_ECO_LIMIT) \
 		--out $(SLOT_ECO_RESULTS)/slot_eco_patch.json > $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
 	grep -v "^patch: u_core" $(SLOT_ECO_REPORTS)/slot_eco_patch.txt
 	SLOT_ECO_PATCH=$(SLOT_ECO_RESULTS)/slot_eco_patch.json \
@@ -432,3 +435,62 @@ slot-eco-frozen:
 		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ECO_LOGS)/6_export_final.log 2>&1
 	python3 $(SLOT_ECO_DIR)/frozen_except.py $(SLOT_ECO_BASE) $(SLOT_ECO_RESULTS)/slot_eco_database.json \
 		$(SLOT_ECO_RESULTS)/slot_eco_final.json signoff/crombec_slot_eco_frozen.toml
+
+
+# SLOT-ORDER REVISION (after v1.3)
+
+# The slot-recovery patches and then the slot-order patches (eco/slot_order:
+# the fetch sends the span commands from the last slot down to slot 0)
+# applied to a copy of the released RTL, bench and model under
+# build/eco/slot_order.
+SLOT_ORDER_DIR = eco/slot_order
+SLOT_ORDER_SOURCES = build/eco/slot_order
+
+.PHONY: slot-order-sources
+slot-order-sources:
+	rm -rf $(SLOT_ORDER_SOURCES)
+	mkdir -p $(SLOT_ORDER_SOURCES)
+	cp -r rtl tb model $(SLOT_ORDER_SOURCES)/
+	for patch in $(sort $(wildcard $(SLOT_ECO_DIR)/*.patch)) $(sort $(wildcard $(SLOT_ORDER_DIR)/*.patch)); do \
+		patch -p1 --no-backup-if-mismatch -d $(SLOT_ORDER_SOURCES) < $$patch || exit 1; \
+	done
+
+# The revision's model tests, the slot unit bench on its cdu_slot.v (which
+# must fail on v1.2's), the slot-order bench at six, seven and eight slots
+# (which must fail at eight slots without eco/slot_order) and the sign-off's
+# lock, design and bench on the copy.
+SLOT_ORDER_CONFIG = signoff/crombec_slot_order.toml
+
+.PHONY: check-slot-order
+check-slot-order: slot-order-sources slot-eco-sources
+	cd $(SLOT_ORDER_SOURCES) && python3 model/test_model.py
+	$(SLOT_ECO_DIR)/slot_unit.sh $(CURDIR)/$(SLOT_ORDER_SOURCES)/rtl
+	$(SLOT_ECO_DIR)/slot_unit.sh --expect-fail
+	$(SLOT_ORDER_DIR)/order_bench.sh
+	$(SLOT_ORDER_DIR)/order_bench.sh --expect-fail
+	signoff run $(SLOT_ORDER_CONFIG) --only lock,design,bench --out build/signoff/slot_order_bench
+
+# The ECO of the slot-recovery revision (slot-eco) on v1.2's final database,
+# with both sets of patches and the fetch scheduler in the scope.
+SLOT_ORDER_BASE ?= $(FLOW_VARIANT)_eco_ant
+SLOT_ORDER_VARIANT ?= $(SLOT_ORDER_BASE)_order
+SLOT_ORDER_SCOPE = ^u_core/(g_stage\[[0-9]\]\.u_slot|u_fetch)/
+SLOT_ORDER_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)
+SLOT_ORDER_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)
+SLOT_ORDER_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)
+SLOT_ORDER_ECO = SLOT_ECO_PREPARE=slot-order-sources SLOT_ECO_SOURCES=$(SLOT_ORDER_SOURCES) \
+	SLOT_ECO_BASE=$(SLOT_ORDER_BASE) SLOT_ECO_VARIANT=$(SLOT_ORDER_VARIANT)
+
+.PHONY: slot-order slot-order-frozen slot-order-picture
+slot-order:
+	$(MAKE) --no-print-directory slot-eco $(SLOT_ORDER_ECO) SLOT_ECO_SCOPE='$(SLOT_ORDER_SCOPE)' SLOT_ECO_LIMIT=1400
+
+slot-order-frozen:
+	EXPORT_ODB=$(SLOT_ORDER_RESULTS)/6_final.odb EXPORT_JSON=$(SLOT_ORDER_RESULTS)/slot_eco_final.json \
+		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ORDER_LOGS)/6_export_final.log 2>&1
+	python3 $(SLOT_ECO_DIR)/frozen_except.py $(SLOT_ORDER_BASE) $(SLOT_ORDER_RESULTS)/slot_eco_database.json \
+		$(SLOT_ORDER_RESULTS)/slot_eco_final.json signoff/crombec_slot_order_frozen.toml \
+		slot-order-frozen "eco/slot_recovery and eco/slot_order"
+
+slot-order-picture:
+	$(MAKE) --no-print-directory slot-eco-picture $(SLOT_ORDER_ECO)
