@@ -262,7 +262,7 @@ xcheck-netlist:
 # REPORTS
 
 # routed chip: (standard cells + macros) / core area, and scan-data wire
-.PHONY: utilization scan-wire layout-picture
+.PHONY: utilization scan-wire layout-picture spi-timing
 utilization:
 	UTIL_DB=$(ORFS_RESULTS)/6_final.odb openroad -no_init -python flow/utilization.py \
 		> $(ORFS_REPORTS)/utilization.rpt 2>&1; status=$$?; \
@@ -276,6 +276,20 @@ scan-wire:
 # the picture for runs/ and the README, from the routed GDS without fill
 layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(ORFS_RESULTS)/6_final.gds runs/$(FLOW_VARIANT)_layout.png 600
+
+# spi_miso at the pins after SCK falls and after CS_N rises, at the slow
+# corner on sign-off's extraction (doc/interface.rst, "SPI frame")
+SPI_SPEF ?= build/signoff/$(FLOW_VARIANT)/parasitics/slow_1p08V_125C.spef
+
+spi-timing:
+	test -s $(SPI_SPEF)
+	SPI_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+		SPI_ODB=$(ORFS_RESULTS)/6_final.odb SPI_SPEF=$(SPI_SPEF) SPI_SDC=flow/sdc/func.sdc \
+		openroad -no_init -exit flow/spi_pin_timing.tcl > $(ORFS_REPORTS)/spi_timing.rpt 2>&1; status=$$?; \
+		grep "^spi timing" $(ORFS_REPORTS)/spi_timing.rpt; exit $$status
 
 cell-count:
 	python3 flow/cell_count.py $(ORFS_RESULTS)/1_2_yosys.v \
@@ -342,10 +356,14 @@ check-handoff:
 		status=$$?; grep "FAIL, vin_de has 1 arcs related to core_clk" build/handoff_arcs_bad.log && test $$status -ne 0
 
 
-# SLOT RECOVERY ECO (revision after v1.2)
+# SLOT RECOVERY ECO (revision v1.3)
 
 # The released RTL, bench and model stay as they are; the ECO's changes are
-# patches applied to a copy under build/eco/slot_recovery.
+# patches applied to a copy under build/eco/slot_recovery. The slot-order
+# revision applies these patches too and reuses the ECO's scripts through
+# slot-eco. v1.3's own database, sign-off configuration and check-slot-eco
+# are outside make signoff and make check since the slot-order revision;
+# at commit 7a86575 make signoff builds and signs off v1.3.
 SLOT_ECO_DIR = eco/slot_recovery
 SLOT_ECO_SOURCES = build/eco/slot_recovery
 SLOT_ECO_CONFIG = signoff/crombec_slot_eco.toml
@@ -471,10 +489,14 @@ check-slot-order: slot-order-sources slot-eco-sources
 	signoff run $(SLOT_ORDER_CONFIG) --only lock,design,bench --out build/signoff/slot_order_bench
 
 # The ECO of the slot-recovery revision (slot-eco) on v1.2's final database,
-# with both sets of patches and the fetch scheduler in the scope.
+# with both sets of patches. In the fetch only slot and state are assigned
+# anew, so the scope takes those registers alone. With the whole fetch in
+# it, a trial on run20's final database had one proof still running after
+# eight minutes; the sign-off's equivalence check compares the whole
+# database with the new netlist.
 SLOT_ORDER_BASE ?= $(FLOW_VARIANT)_eco_ant
 SLOT_ORDER_VARIANT ?= $(SLOT_ORDER_BASE)_order
-SLOT_ORDER_SCOPE = ^u_core/(g_stage\[[0-9]\]\.u_slot|u_fetch)/
+SLOT_ORDER_SCOPE = ^u_core/(g_stage\[[0-9]\]\.u_slot/|u_fetch/(slot|state)\[)
 SLOT_ORDER_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)
 SLOT_ORDER_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)
 SLOT_ORDER_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)

@@ -497,3 +497,108 @@ What was not run
   the pixels at the pins.
 - The unit testbench reads three signals inside cdu_slot, so it serves the
   slot's own revision and is not a sign-off bench.
+
+Slot command order (slot-order revision)
+========================================
+
+At ``NUM_SLOTS`` = 8 the fetch sent a span's commands from slot 0 up to
+slot 7, while slot 7 blends first and meets each pixel event seven cycles
+before slot 0. After a 1-pixel last span and 16 pixels of horizontal
+blanking, slot 7's command for the next line's first span came too late,
+and its first pixel of the line missed. eco/slot_order/rtl.patch sends the
+commands from slot ``NUM_SLOTS``-1 down to slot 0, so every slot gets its
+command equally far ahead of its first event (doc/plan.rst, "Fetch and
+slots").
+
+The bench run ``slot_order`` (eco/slot_order/tb.patch) drives five cases
+with full-frame layers on every slot, exactly 16 pixels of horizontal
+blanking in every line and exactly 512 ``vin_clk`` cycles from the VSYNC
+leading edge to the first DE in the two frames it checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - width
+     - last span
+     - layers
+   * - a8_65
+     - 65
+     - 1 pixel
+     - A8 at byte 0x400 x n, stride 65, GALPHA 200
+   * - argb_65
+     - 65
+     - 1 pixel
+     - ARGB4444 at random addresses
+   * - mixed_66
+     - 66
+     - 2 pixels
+     - A8 and ARGB4444
+   * - a8_129
+     - 129
+     - 1 pixel
+     - A8 at 0x100 x n, stride 1 (the same byte offsets and banks as
+       0x400 x n with stride 129)
+   * - mixed_129
+     - 129
+     - 1 pixel
+     - A8 and ARGB4444
+
+Every pixel is compared with the model, and STATUS must read as the model
+gives it, with SLOT_UNDERFLOW clear. The images are drawn so that one slot
+shown transparent changes every pixel at x mod 64 in 0, 1, 62 and 63 and
+the last two of a line, and a pixel that differs is reported with the slot
+whose transparency gives it. The expected pixels depend on ``NUM_SLOTS``,
+which the pins do not show, so the cases are generated for 6, 7 and 8 slots
+(tests/cases/slot_order) and ``+slots=N`` selects them.
+
+eco/slot_order/order_bench.sh builds the revision's bench with Verilator
+against a copy of the RTL in which ``NUM_SLOTS`` is 6, 7 or 8, since the
+sign-off bench cannot set a parameter. ``make check-slot-order`` runs it in
+both modes; on 2026-12-26 beside the layout flow it gave:
+
+.. code-block:: text
+
+   NUM_SLOTS = 6: BENCH PASS, 10 frames checked, exit 0
+   NUM_SLOTS = 7: BENCH PASS, 10 frames checked, exit 0
+   NUM_SLOTS = 8: BENCH PASS, 10 frames checked, exit 0
+   the slot_order run passes at NUM_SLOTS = 6, 7 and 8 on .../build/eco/slot_order/rtl
+   ...
+   ERROR at 4406488.800 ns [slot_order/8_slots/a8_129] pixel (1, 1): out 1c996, model 24957 (set 3, input 03641), as with slot 7 transparent
+   ERROR at 4453211.203 ns [slot_order/8_slots/a8_129] SLOT_UNDERFLOW after two frames of slot_order/8_slots/a8_129: address 0002 reads 000000e1, expected 00000000 under mask 00000020
+   12 pixel errors, 4 SLOT_UNDERFLOW errors, 0 others
+   the slot_order run fails at NUM_SLOTS = 8 on .../build/eco/slot_recovery/rtl, as it must
+
+Without the patch (the slot-recovery revision's RTL) four of the five
+cases fail at eight slots, each only with pixels that slot 7 alone being
+transparent explains and with SLOT_UNDERFLOW set; mixed_66, with its
+2-pixel last span, passes there too. The script's failing mode passes only
+when every error is of these kinds. With the patch every case passes at 6,
+7 and 8 slots. The whole target took 6 min 34 s, most of it in four
+Verilator builds.
+
+The other twelve runs pass on the revision's sources with this bench patch
+(``signoff run signoff/crombec_slot_order.toml --only lock,design,bench``:
+17 of 17 items, the runs taking 61 s under load). Coverage and mutants on
+the revision's RTL (``--only coverage,mutants -j 3``, 2026-12-26): 99.4% of
+lines (1,358 of 1,366) and 99.3% of branches (576 of 580), 26 of 30
+mutants caught and 19 of 20 in control logic, with the same survivors as
+before (6, 8, 22, 31 and 92).
+
+Weaknesses of the run:
+
+- At 6 and 7 slots the cases pass without the patch as well, so there,
+  and in the chip's own configuration, the run guards against a
+  regression only.
+- The fault shows at one to three pixels per case on this bench, at
+  x = 0 or 1 of a line, not on every line; a change in the bench's timing
+  could hide it from the pixels, and SLOT_UNDERFLOW is then the second
+  detector.
+- A miss away from the span edges changes a pixel only where the image
+  makes it visible, so it may show in SLOT_UNDERFLOW alone.
+- The run is not among the sign-off bench's twelve runs, which are the
+  most it takes; at six slots it would not tell the revisions apart.
+- The run simulates 5.16 ms against the bench's 6 ms watchdog.
+- Only this run is correct at 7 and 8 slots: the cull, overflow,
+  workload, slot_recovery and edges cases are generated for six slots,
+  and MISSED_SETS covers six.

@@ -139,3 +139,32 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the other"
 
+# ECO
+# The [frozen] table, with every cell of v1.2 that the ECO removed, is
+# generated: signoff/crombec_slot_order_frozen.toml (make slot-order-frozen).
+
+# The patch's size, read on a trial of the netlist patch on run20's final
+# database: 389 register inputs driven again (384 in the slots, the fetch's
+# slot and two of its state bits), 884 cells copied from the new netlist;
+# the slot-recovery ECO alone removed 994 dead cells and added 120 repair
+# buffers and 3,242 rerouted nets.
+[[goal]]
+figure = "cells_added"
+max = 1300
+[[goal]]
+figure = "cells_removed"
+max = 1300
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
+
+# v1.2 has +0.200 ns of setup (the crossbar's rotation, which the ECO does
+# not touch) and +0.045 ns of hold. The new paths are repaired with 0.2 ns
+# of setup and 0.1 ns of hold margin on placement estimates; their
+# neighbours' wires may move when the router passes again.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
