@@ -126,7 +126,8 @@ Second review
      - medium
      - The scan procedure pulses one of the two clocks per capture cycle,
        with separate pattern sets for each domain.
-     - scan procedure in doc/plan.rst; capture simulation with skew is open
+     - scan procedure in doc/plan.rst; capture simulation with 2 ns of skew
+       (``make capture-sim``)
    * - SR-4
      - Sync polarity is undefined, and leaving the forced level of lost video
        can look like a VSYNC leading edge in mid-frame.

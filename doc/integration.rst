@@ -89,8 +89,10 @@ SPI runs in mode 0 at up to 12 MHz (doc/interface.rst, "SPI frame").
   least 4 core cycles (34.7 ns) between frames.
 * CS_N must fall at least half an SCK period before the first rising edge
   of SCK.
-* ``spi_miso`` changes at most 26 ns after SCK falls, which leaves about
-  15 ns at 12 MHz for the pad, the board and the host's setup.
+* The host samples ``spi_miso`` on the rising edge of SCK. Its delay after
+  the falling edge at the pins, the margin that leaves at 12 MHz, and the
+  time after CS_N rises at which a device sharing the MISO line may be
+  selected are given in doc/interface.rst ("SPI frame").
 
 Host start-up
 =============

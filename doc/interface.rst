@@ -53,7 +53,8 @@ Ports
    * - ``spi_miso``
      - out
      - spi_sck
-     - driven while CS_N is low, high impedance otherwise
+     - driven from at most three core cycles after CS_N falls until at most
+       three core cycles after it rises, high impedance otherwise
    * - ``irq``
      - out
      - core_clk
@@ -78,9 +79,12 @@ core cycles, with the overlays of the frame's active descriptor set blended
 in. Every ``vin_clk`` cycle is one pixel; DE, HSYNC and VSYNC pass with the
 pixel.
 
-While the core is in reset, and while video is lost, ``vout_de`` is low and
-the syncs are at their inactive levels. ``vout_clk`` runs whenever the
-elastic buffer has locked once.
+While the core is in reset, until the elastic buffer first locks, and while
+video is lost, ``vout_de`` is low and the syncs are at their inactive
+levels as CTRL sets them (low in reset and until CTRL is written).
+``vout_clk`` is low until the first lock and runs from then on. A relock
+that moves the read phase gives one ``vout_clk`` period of three core
+cycles.
 
 The video input leaves reset on the second rising edge of ``vin_clk`` after
 ``rst_n`` rises, so the first pixel that it takes is the one sampled on the
@@ -148,7 +152,11 @@ Mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and
      - the rest of word 0, then word 1 at address + 1, and so on
      - data word 0 at the address, then word 1 at address + 1, and so on
 
-A write takes effect when a word's 32nd bit has been received. Raising
+The word address wraps from 0xFFFF to 0x0000. A write takes effect when a
+word's 32nd bit has been received. The word is in its register at most 5
+core cycles, and in the image memory at most 13 core cycles (112.85 ns),
+after the 32nd rising edge of SCK reaches the core, even with every slot
+fetching. ``rst_n`` falling before then can drop the word. Raising
 CS_N ends the frame and drops a partial word. A frame with another opcode is
 ignored, and ``spi_miso`` reads 0 during it. A read frame fetches up to two
 words beyond the last one clocked out; reads have no side effects.
@@ -158,9 +166,16 @@ driven. A frame counts only if CS_N was seen high after reset, so a frame
 that runs through a reset is ignored to its end; CS_N must be high for at
 least 150 ns after ``rst_n`` rises. Between two frames CS_N must stay high for
 at least 4 core cycles, and it must fall at least half an SCK period before
-the first rising edge. ``spi_miso`` changes at most 26 ns after SCK falls,
-which leaves about 15 ns at 12 MHz for the pad, the board and the host's
-setup.
+the first rising edge.
+
+SCK and CS_N pass two-flop synchronisers, so ``spi_miso`` changes up to
+three core cycles (26.04 ns) after SCK falls at the core. With the SCK
+input path, the synchroniser's setup, the clock skew and the output path
+into 8 pF this is at most 34.7 ns at the pins at the slow corner (run 20's
+routed database, ``make spi-timing``), which leaves 7.0 ns of the 41.7 ns
+half period at 12 MHz for the board and the host's setup. In the same way
+``spi_miso`` is released at most 34.6 ns after CS_N rises at the pins, and
+only then may another device on a shared MISO line be selected.
 
 Registers
 =========
@@ -180,13 +195,15 @@ The host sees 32-bit registers at 16-bit word addresses.
    * - 0x0001
      - CTRL
      - RW
-     - [0] OVL_EN, [1] COMMIT (write 1 to request; reads 1 while pending),
+     - [0] OVL_EN, [1] COMMIT (write 1 to request, 0 has no effect; reads 1
+       while pending),
        [2] VS_LOW, [3] HS_LOW, [4] PTR_NEGEDGE
    * - 0x0002
      - STATUS
      - W1C [5:0], RO [7:6]
      - [0] COMMIT_TAKEN, [1] VIDEO_LOST, [2] EB_RELOCK, [3] GEOMETRY,
-       [4] BIN_OVERFLOW, [5] SLOT_UNDERFLOW, [6] LOCKED, [7] VIDEO_OK
+       [4] BIN_OVERFLOW, [5] SLOT_UNDERFLOW, [6] LOCKED (panel timing
+       locked), [7] VIDEO_OK (the elastic buffer locked and reading video)
    * - 0x0003
      - IRQ_MASK
      - RW
@@ -204,8 +221,9 @@ The host sees 32-bit registers at 16-bit word addresses.
      - RW
      - 4096 words, byte address = 4 x (address - 0x1000)
 
-Unlisted addresses read 0 and ignore writes. Every register resets to 0
-except FRAME, which resets to 1440 x 540 in both sets. Committed registers are written
+Unlisted addresses and unlisted bits read 0 and ignore writes. Every
+register resets to 0 except FRAME, which resets to 1440 x 540 in both sets.
+``rst_n`` leaves the image memory unchanged. Committed registers are written
 into the shadow set and read back from it.
 
 Descriptor words:
@@ -303,14 +321,16 @@ Where requests meet
    * - MBIST run and another instruction, ``trst_n`` or ``rst_n``
      - a run that is not done ends when ``mbist_mode`` clears, and it never
        becomes done; MBIST_RESULT reads 0 in all 171 bits until a later run
-       is done, so a result read before the end of a run is 0
+       is done, so a result read before the end of a run is 0. ``rst_n``
+       also clears the result of a run that is done
    * - ``trst_n`` and test mode
      - ``trst_n`` low puts the TAP in Test-Logic-Reset with IDCODE, which
        clears ``test_mode`` and ``mbist_mode`` at once
    * - ``rst_n`` and test mode
      - ``rst_n`` low leaves the TAP's state and instruction as they are but
        clears the test enable, so ``test_mode`` and ``mbist_mode`` are 0 until
-       a later Update-IR loads a test instruction again
+       a test instruction is loaded by an Update-IR after the TAP has seen a
+       rising TCK edge in Test-Logic-Reset
    * - ``rst_n`` during an SPI frame
      - the frame is lost; the first frame that starts with CS_N falling after
        the reset is accepted from its first byte

@@ -70,12 +70,15 @@ loads in every core cycle, so a pixel stays two cycles in each register.
 
    The occupancy (synchronised write pointer minus read pointer) is checked at
    each read. Outside 2 to 4 it sets ``STATUS.EB_RELOCK`` and the buffer
-   relocks. A pointer that has not moved for four core cycles is lost video:
-   ``STATUS.VIDEO_LOST`` is set, the read register keeps its RGB and drives
-   DE low and HSYNC and VSYNC at their inactive levels (``CTRL.HS_LOW``,
-   ``CTRL.VS_LOW``), still every second cycle, and the buffer relocks when the
-   pointer moves again. The pad-to-pad delay is the same after every lock
-   (see `Latency`_).
+   relocks. Until the relock the outputs show blanking as in lost video, and
+   pixels that arrive meanwhile are not shown. A pointer that has not moved
+   for four core cycles is lost video: ``STATUS.VIDEO_LOST`` is set
+   (``STATUS.EB_RELOCK`` may be set with it, for example when video stops
+   right after a single missing pulse), the read register keeps its RGB and
+   drives DE low and HSYNC and VSYNC at their inactive levels
+   (``CTRL.HS_LOW``, ``CTRL.VS_LOW``), still every second cycle, and the
+   buffer relocks when the pointer moves again. The pad-to-pad delay is the
+   same after every lock (see `Latency`_).
 
 ``cdu_panel_timing``
    Counts pixels and lines from the read register. A line starts at a rising
@@ -84,14 +87,16 @@ loads in every core cycle, so a pixel stays two cycles in each register.
    in the active set (``FRAME``) and saturate beyond it. Sync polarity comes
    from ``CTRL.HS_LOW`` and ``CTRL.VS_LOW``; inside the core only the
    normalised (active high) levels are used. Timing is *locked* after the
-   first VSYNC leading edge that follows reset or lost video. An edge counts
+   first VSYNC leading edge that follows reset, lost video or a relock of
+   the elastic buffer. An edge counts
    only when both samples that form it come from running video, so leaving
    the forced inactive level of lost video is never taken for a VSYNC.
 
    The first wrong line of a frame (a DE length that differs from
    ``FRAME.WIDTH``, or a DE line beyond ``FRAME.HEIGHT``) sets
    ``STATUS.GEOMETRY``, once per frame: overlays are off and the overlay
-   units are cleared until the next VSYNC leading edge.
+   units are cleared until the next VSYNC leading edge. Lines are checked
+   only while timing is locked.
 
 ``cdu_blend_stage`` x NUM_SLOTS
    Stage *i* of the chain blends slot ``NUM_SLOTS-1-i`` over the running
@@ -510,8 +515,11 @@ At every frame start the fetch scheduler clears all slots, starts the binner
 on row 0 into the list memory not in use (chosen by a toggle), and waits
 for it. It then walks lines 0 to HEIGHT-1 and, in each line, tile spans 0 to
 ceil(WIDTH/64)-1. For each span it reads the tile's list word and issues one
-command to every slot, one slot per cycle, once every slot's command queue
-has room. When it starts line 32(r+1) it swaps the list memories, which the
+command to every slot, one slot per cycle from slot NUM_SLOTS-1 down to
+slot 0, once every slot's command queue has room. Slot NUM_SLOTS-1 blends
+first and sees each pixel event first, slot 0 NUM_SLOTS-1 cycles later, so
+in this order every slot gets its command equally far ahead of its first
+event. When it starts line 32(r+1) it swaps the list memories, which the
 binner finished long before, and starts the binner on row r+2 into the one
 just released. Each list memory has a valid bit, cleared by reset and set
 when the binner has written a row into it; an invalid list reads as empty.
@@ -595,8 +603,9 @@ The instructions and their data registers are listed in doc/interface.rst.
 so a system reset never disturbs a board's JTAG chain. The board must assert
 ``trst_n`` at power-up. Because a board may leave ``trst_n`` high, ``rst_n``
 low clears a test enable flag that masks ``test_mode`` and ``mbist_mode``; the
-flag is set again by the next Update-IR. ``tdo`` changes on the falling edge
-of ``tck`` and is driven only in Shift-IR and Shift-DR.
+flag is set again by an Update-IR after the TAP has seen a rising TCK edge
+in Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck`` and is
+driven only in Shift-IR and Shift-DR.
 
 Scan procedure
    Load SCAN through the TAP, keep ``rst_n`` high, hold ``vin_vsync`` high

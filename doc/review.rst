@@ -48,10 +48,9 @@ and what that test or run shows now. A bench run is one run of
        (runs/third_signoff.rst gives the figure of run 13b)
    * - DR-9
      - ``flow/capture_sim.sh`` (``make capture-sim``) on the final netlist
-     - passes on run 12: a core_clk and a vin_clk pattern, each with the
-       pins skewed by 0 and by 2 ns either way; 384 read registers have a
-       macro output in their capture logic and none captures an unknown;
-       the bad case (both clocks pulsed) fails as it must
+     - passes (doc/test_procedures.rst, "What has been run"): 384 read
+       registers have a macro output in their capture logic and none
+       captures an unknown
    * - DR-10
      - ``flow/mbist_drop.tcl`` (``make mbist-drop``) on the routed database
      - passes on run16_eco_ant: at 1.25 times the MBIST power (131.5 mW)
@@ -71,9 +70,9 @@ and what that test or run shows now. A bench run is one run of
        ends test mode and keeps the instruction
    * - SR-3
      - ``flow/capture_sim.sh`` with 2 ns of skew between the clock pins
-     - passes on run 12 with one clock pulsed per capture cycle as the
-       procedure states (doc/test_procedures.rst); pulsing both with
-       ``vin_clk`` 2 ns early fails at the elastic buffer's pointer
+     - passes with one clock pulsed per capture cycle as the procedure
+       states (doc/test_procedures.rst, "What has been run"); pulsing both
+       with ``vin_clk`` 2 ns early fails at the elastic buffer's pointer
        synchroniser, which is the case the procedure forbids
    * - SR-4
      - bench run ``video``

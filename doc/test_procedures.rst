@@ -182,8 +182,8 @@ shift, chains 3 and 6 pass from ``vin_clk`` to ``core_clk`` through a lockup
 latch that opens when ``vin_clk`` falls, which leaves about 20 ns of hold
 margin on that crossing. In capture only one clock pulses, so no flop takes
 data that the other clock launched at the same edge (capture.sdc cuts that
-hold check for this reason). No simulation with skew has been run (design
-review SR-3).
+hold check for this reason). The capture simulation applies this skew
+either way (design review SR-3).
 
 TAP
 ===
@@ -405,10 +405,12 @@ cycle *c* - *L*, where *L* is the chain's shift count in the table (1,330, or
 1,329 for chains 1 and 5). This is the check of ``flow/scan_sim.sh``.
 
 A capture pattern's expected unload is its simulation on the final netlist.
-No pattern set is kept in this repository, and the capture simulation on the
-final netlist (design review DR-9) is not built yet. In test mode every SRAM
-wrapper's read register takes its registered write data, so no macro output
-reaches a chain.
+No pattern set is kept in this repository. ``flow/capture_sim.sh`` loads a
+random pattern, pulses one clock, unloads at the pins and compares the
+unload with the capture evaluated from the cells' Liberty functions on the
+same netlist (design review DR-9). In test mode every SRAM wrapper's read
+register takes its registered write data, so no macro output reaches a
+chain.
 
 MBIST
 =====
@@ -498,8 +500,14 @@ What has been run
 * ``make mbist-sim`` runs this procedure through the TAP pins with a stuck
   read bit on u_bank6 and on u_list0. It passes on the RTL and the
   synthesised netlist, with 0xCF50 on every clean macro.
-* ``flow/scan_sim.sh`` runs the chain test. On run 12's routed database it
-  stopped at its chain trace, since the resizer had removed five of the
-  eight scan-out marker buffers, so no shift simulation ran on run 12.
-* No capture simulation and no simulation with skew between the clock pins
-  has been run.
+* ``make scan-sim`` and ``make capture-sim``, own checks of ``make
+  signoff``, run on the final netlist. ``flow/scan_sim.sh`` traces the
+  chains on the routed database against the stitch report and runs the
+  chain test through every chain, and a report with a wrong chain length
+  must fail. ``flow/capture_sim.sh`` runs a core_clk and a vin_clk capture
+  pattern, each with ``vin_clk`` at 0 and 2 ns either way of ``core_clk``
+  at the pins, and a pattern that pulses both clocks with ``vin_clk`` 2 ns
+  early must fail. Both pass, with the bad cases failing, on
+  run17_eco_ant_slot_b, the database of release v1.3 (runs/slot_eco.rst,
+  "Sign-off"), and in run 19's clean rebuild on run19_eco_ant_slot and
+  run19_eco_ant (runs/excerpts/run19_make_signoff.txt).
