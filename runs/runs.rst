@@ -264,6 +264,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc on both databases)
      - 1.294
      - 53.0% routed
+   * - 20 (run20)
+     - slot_order.rst
+     - v1.2 rebuilt as the slot-order revision's base: flow stages to GDS, then make eco, still routing when the work was landed; figures so far equal runs 16, 17 and 19; no ECO, sign-off or hand-off of the revision
+     - 54,156
+     - not judged (ECO start on sign-off's extraction +0.174)
+     - not judged
+     - not judged (ECO start -0.054)
+     - 0
+     - 0 (detailed route)
+     - not recorded
+     - not recorded
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
