@@ -266,7 +266,7 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 20 (run20)
      - slot_order.rst
-     - v1.2 rebuilt as the slot-order revision's base: flow stages to GDS, then make eco, still routing when the work was landed; figures so far equal runs 16, 17 and 19; no ECO, sign-off or hand-off of the revision
+     - v1.2 rebuilt as the slot-order revision's base: flow stages to GDS and make eco (eco end +1.089/-0.401 ns); make eco-antenna was running when the work was landed; figures so far equal runs 16, 17 and 19; no ECO, sign-off or hand-off of the revision
      - 54,156
      - not judged (ECO start on sign-off's extraction +0.174)
      - not judged

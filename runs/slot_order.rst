@@ -12,7 +12,7 @@ The bench run that tells the revisions apart at eight slots is described
 in runs/bench.rst ("Slot command order").
 
 Run 20 rebuilt v1.2 from a clean build folder as the ECO's base. It had not
-reached the end of v1.2's ECOs when the work was landed, so the revision's
+reached the end of v1.2's last ECO when the work was landed, so the revision's
 ECO, sign-off and hand-off views have not run; this record holds what did
 run.
 
@@ -22,8 +22,10 @@ v1.2 rebuilt
 The flow stages ran as ``make synth floorplan place cts route final gds
 FLOW_VARIANT=run20 NUM_CORES=12`` from 00:14 to 03:56 UTC on 2026-12-26
 (commits 7a86575 to 6a85dd7, which change no file that the flow reads),
-followed by ``make eco ECO_BASE=run20 ECO_VARIANT=run20_eco``, which was
-still in its detailed routing at the landing. Beside the flow ran a CI
+followed by ``make eco ECO_BASE=run20 ECO_VARIANT=run20_eco`` from 03:56,
+whose ECO session ended at about 05:57 (four rounds of antenna repair);
+the seal ring and fill of its GDS, and then ``make eco-antenna``, were
+running at the landing. Beside the flow ran a CI
 check of 41 minutes, the revision's coverage and mutants (25 minutes) and
 the netlist patch trials, and the detailed route took 2 h 28 min (8,905 s);
 run 19 did the whole of v1.2's flow and ECOs in 3 h 28 min.
@@ -46,6 +48,9 @@ The figures printed so far equal run 16's, 17's and 19's
    * - ECO: buffers made ``sg13g2_buf_4``, tck leaf buffers moved
      - 89, 16
      - 89, 16
+   * - ECO end (flow parasitics): setup, hold
+     - +1.089, -0.401 ns
+     - +1.089, -0.401 ns
 
 For a later comparison, the first 16 hex digits of the SHA-256 of run20's
 6_final.def and 6_final.v (before the ECOs) are 75edf48366b9b863 and
@@ -158,8 +163,8 @@ signed-off database.
 What was not run
 ================
 
-- v1.2's ECO and last ECO on run 20 (``make eco`` was routing at the
-  landing), so there is no run20_eco_ant and no signed-off base.
+- v1.2's last ECO on run 20 (``make eco-antenna``), so there is no
+  run20_eco_ant and no signed-off base.
 - ``make slot-order``, ``make slot-order-frozen`` and the revision's
   sign-off with signoff/crombec_slot_order.toml; the [frozen] table has
   no except list yet.
