@@ -21,28 +21,41 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
+| v1.4, slot-order (not built yet) | this checkout | not built: a functional ECO on v1.2's final database (`make slot-order`) | not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
 
-Both revisions are signed off; v1.3 is the one released. Its ECO on
-run17_eco_ant kept the ports, pins, outline and the place of every v1.2
-cell; setup went from +0.200 to +0.189 ns and hold stayed +0.045 ns
-(runs/excerpts/run17_eco_ant_slot_b_slack_table.txt). The strict recovery
-run passes on v1.3 and fails on v1.2 (runs/bench.rst). One `make signoff`
-from a clean clone of 0db2493 (run 19, 2026-12-25, 5 h 52 min, exit 0)
-rebuilt both databases identical to the signed-off ones and gave
-`SIGNOFF PASS crombec: 28 passed` and `SIGNOFF PASS crombec_slot_eco: 29
-passed`, with every own check passing on both (runs/slot_eco.rst, "make
-signoff from a clean checkout, second run").
+v1.3 is the revision released; the targets below are its figures. v1.4
+is the revision that this checkout builds: its ECO takes v1.3's patches and
+the slot-order patch onto v1.2's final database in one step, not onto
+v1.3's database. Its patches, bench run, ECO and sign-off configuration
+are in place, but its database, sign-off and hand-off views have not been
+built, and `make signoff` has not run in one piece with the slot-order step
+(runs/slot_order.rst). The slot_order bench run fails at eight slots
+without the patch and passes at six, seven and eight with it; the strict
+recovery run passes on v1.3 and the v1.4 RTL and fails on v1.2
+(runs/bench.rst). v1.3's own database, its sign-off configuration
+(signoff/crombec_slot_eco.toml and its [frozen] table) and `make
+check-slot-eco` are outside `make signoff` and `make check`; at commit
+7a86575 `make signoff` builds v1.2 and v1.3 and signs both off (run 19,
+2026-12-25, 5 h 52 min, exit 0: `SIGNOFF PASS crombec: 28 passed`,
+`SIGNOFF PASS crombec_slot_eco: 29 passed`; runs/slot_eco.rst).
 
 The hand-off views (`make handoff`: GDS with seal ring and fill, abstract
 LEF, netlist, SDC per mode, SPEF and Liberty per corner) come from the
-signed-off database of each revision; each corner's Liberty is written in a
-session of its own, from the flow SDC without its `set_driving_cell` lines,
-so that no arc carries the board driver's delay (commit fd3a5eb: 97 ps off
-the core_clk arc of v1.3's fast view).
+signed-off database. Each corner's Liberty is written in a session of its
+own from the functional mode's SDC, as the SDC hand-off resolves it
+(`test_mode` and `mbist_mode` held at 0), without its `set_driving_cell`
+lines, so that no arc carries the board driver's delay; `make handoff`
+fails if any corner's model has an arc from `vin_de` or `vin_vsync` to
+`core_clk`. On run 20's routed database the slow model written this way
+has no such arc, where the one written from the flow SDC has two from each
+(runs/slot_order.rst, "Hand-off Liberty"). v1.3's views were written from
+the flow SDC (commit fd3a5eb), the way that gives those arcs; no view has
+been written from a signed-off database with this change yet.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-1,074 s (17.9 minutes) on a clean clone of commit e061e06 with an empty
-HOME; the commits after it change only run records and this README.
+2,165 s (36.1 minutes) on a clean clone of commit 6a85dd7 with an empty
+HOME, beside run 20's ECO; the commits after it change only run records
+and this README.
 
 ## Test command
 
@@ -51,25 +64,29 @@ HOME; the commits after it change only run records and this README.
 `.ci/run` calls it. It runs the reference model's tests; the sign-off
 command's lock, design, bench, coverage and mutants checks; the flow
 through placement; the early constraint check on the placed database; the
-floorplan, utilization, scan chain and four-state reset checks, each with a
-bad input that must fail; and, for the slot-recovery revision, with the
-patches of eco/slot_recovery applied to a copy under build/eco/slot_recovery,
-the revision's model tests, its slot unit bench (which must fail on v1.2's
-slot) and the lock, design and bench checks of signoff/crombec_slot_eco.toml.
+floorplan, utilization, scan chain, four-state reset and hand-off Liberty
+arc checks, each with a bad input that must fail; and, for the slot-order
+revision, with the patches of eco/slot_recovery and eco/slot_order applied
+to a copy under build/eco/slot_order, the revision's model tests, the slot
+unit bench (which must fail on v1.2's slot), the slot_order bench run at
+six, seven and eight slots (eco/slot_order/order_bench.sh, which must fail
+at eight slots on v1.3's RTL) and the lock, design and bench checks of
+signoff/crombec_slot_order.toml.
 
 `make signoff` builds v1.2 from this checkout (`synth floorplan place cts
 route final gds`, `eco`, `eco-antenna`), then runs v1.2's sign-off with
-`--record` and its own checks beside the slot-recovery ECO (`slot-eco`),
+`--record` and its own checks beside the slot-order ECO (`slot-order`),
 and after both the ECO's sign-off and own checks; it fails when either
-fails. The own
-checks are `utilization scan-wire scan-check-routed scan-sim capture-sim
-xcheck-netlist mbist-sim mbist-drop`. Other targets: `route-trial`,
-`handoff` (either revision: `FLOW_VARIANT=run17_eco_ant_slot_b
-SIGNOFF_CONFIG=signoff/crombec_slot_eco.toml` for the ECO's),
-`slot-eco SLOT_ECO_BASE=VARIANT` (into `VARIANT_slot`), `slot-eco-frozen`
-and `slot-eco-picture`. The sign-off commands are `signoff run
-signoff/crombec.toml -D variant=VARIANT` and `signoff run
-signoff/crombec_slot_eco.toml -D base=VARIANT -D variant=VARIANT_slot`.
+fails. The own checks are `utilization scan-wire scan-check-routed scan-sim
+capture-sim xcheck-netlist mbist-sim mbist-drop`. Other targets:
+`route-trial`, `spi-timing`, `slot-order SLOT_ORDER_BASE=BASE` (into
+`BASE_order`, where BASE is v1.2's final variant, such as run20_eco_ant),
+`slot-order-frozen` and `slot-order-picture` with the same argument, and
+`handoff` (for v1.4: `FLOW_VARIANT=BASE_order
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=BASE"`). The sign-off commands are `signoff run signoff/crombec.toml
+-D variant=BASE` and `signoff run signoff/crombec_slot_order.toml -D
+base=BASE -D variant=BASE_order`.
 
 ## Targets (slot-recovery revision)
 
@@ -101,6 +118,11 @@ signoff/crombec_slot_eco.toml -D base=VARIANT -D variant=VARIANT_slot`.
 
 ## Open
 
+- The slot-order revision (v1.4) has no database, sign-off or hand-off
+  views yet: run 20 rebuilt v1.2 up to its ECOs and stopped there
+  (runs/slot_order.rst). The delivered views of v1.3 have Liberty models
+  written from the flow SDC, which gives arcs from `vin_de` and
+  `vin_vsync` to `core_clk` that the functional chip does not have.
 - core_clk skew 0.471 ns at slow and 0.364 ns at fast against the plan's
   0.40 and 0.20 ns, setup and hold met; runs/sixth_signoff.rst ("Clock tree").
 - SRAM clock pins against the registers' mean at slow: u_bank0 -1.447 ns,
@@ -118,10 +140,18 @@ signoff/crombec_slot_eco.toml -D base=VARIANT -D variant=VARIANT_slot`.
   `rst_n` at power-up); runs/sixth_signoff.rst ("Own checks").
 - v1.2 fails the strict recovery run (158 to 160 misses per slot on line
   0), fixed by the slot-recovery revision; runs/bench.rst.
-- Four mutants of 30 and one of 20 in control survive on both revisions;
+- Four mutants of 30 and one of 20 in control survive on every revision;
   runs/bench.rst.
-- The bench's sign-off runs take 51 to 56 s under load against the advised
+- The bench's sign-off runs take 51 to 61 s under load against the advised
   40 s; runs/bench.rst.
+- The slot_order run tells v1.4 from v1.3 only at eight slots, outside the
+  sign-off bench, which cannot set NUM_SLOTS and takes twelve runs at most;
+  at six slots, the chip's, both pass it. Its other weaknesses are listed in
+  runs/bench.rst ("Slot command order").
+- The bound on an SPI write's arrival in the image memory (13 core cycles,
+  doc/interface.rst) is derived for NUM_SLOTS = 6, where the bank rotation
+  has two owners that never request; at eight slots no bound has been
+  derived.
 
 ## Background
 
