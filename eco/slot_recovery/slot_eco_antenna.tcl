@@ -91,6 +91,27 @@ proc row_covers { x0 x1 y0 } {
   return 0
 }
 
+# hard placement blockages (the macros' halos): a row may run under one, and
+# a diode placed there fails the placement check (DPL-0033, "placed in rows",
+# on run20_eco_ant_order)
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set b [$blockage getBBox]
+    lappend hard_blockages [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+}
+proc under_blockage { x0 y0 x1 y1 } {
+  global hard_blockages
+  foreach box $hard_blockages {
+    lassign $box bx0 by0 bx1 by1
+    if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc column_diode { net iterm } {
   global block diode_master first_row row_height site_width pin_high diodes row_spans
   set inst [$iterm getInst]
@@ -102,7 +123,7 @@ proc column_diode { net iterm } {
     lassign $place x0 rows
     set x1 [expr { $x0 + [$diode_master getWidth] }]
     set y0 [expr { $y_gate + $rows * $row_height }]
-    if { ![row_covers $x0 $x1 $y0] } {
+    if { ![row_covers $x0 $x1 $y0] || [under_blockage $x0 $y0 $x1 [expr { $y0 + $row_height }]] } {
       continue
     }
     set fill {}
