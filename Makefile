@@ -516,3 +516,41 @@ slot-order-frozen:
 
 slot-order-picture:
 	$(MAKE) --no-print-directory slot-eco-picture $(SLOT_ORDER_ECO)
+
+# Repair of the ECO's new logic on its routed database with sign-off's
+# extraction of that database (eco/slot_order/order_repair.tcl), into
+# BASE_order_fix: on run20_eco_ant_order sign-off found the fetch's new
+# paths 2.77 ns short of setup at slow, where the ECO's placement estimate
+# had given +1.6 ns. ORDER_SPEF_DIR may name an extraction of BASE_order
+# that sign-off has already made.
+ORDER_REPAIR_VARIANT ?= $(SLOT_ORDER_VARIANT)_fix
+ORDER_REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(ORDER_REPAIR_VARIANT)
+ORDER_REPAIR_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(ORDER_REPAIR_VARIANT)
+ORDER_REPAIR_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(ORDER_REPAIR_VARIANT)
+ORDER_SPEF_DIR ?=
+ORDER_REPAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(ORDER_REPAIR_VARIANT) \
+	NUM_CORES=$(SLOT_ECO_CORES)
+
+.PHONY: slot-order-repair
+slot-order-repair:
+	rm -rf $(ORDER_REPAIR_RESULTS) $(ORDER_REPAIR_REPORTS) $(ORDER_REPAIR_LOGS)
+	mkdir -p $(ORDER_REPAIR_RESULTS) $(ORDER_REPAIR_REPORTS) $(ORDER_REPAIR_LOGS)
+	cp $(SLOT_ORDER_RESULTS)/6_1_fill.odb $(ORDER_REPAIR_RESULTS)/6_0_repair_in.odb
+	cp $(SLOT_ORDER_RESULTS)/6_1_fill.sdc $(ORDER_REPAIR_RESULTS)/6_0_repair_in.sdc
+	cp $(SLOT_ORDER_RESULTS)/1_2_yosys.v $(SLOT_ORDER_RESULTS)/1_synth.sdc \
+		$(SLOT_ORDER_RESULTS)/slot_eco_database.json $(ORDER_REPAIR_RESULTS)/
+	cp $(SLOT_ORDER_REPORTS)/scan_chains.rpt $(SLOT_ORDER_REPORTS)/slot_eco_added.txt $(ORDER_REPAIR_REPORTS)/
+	if [ -z "$(ORDER_SPEF_DIR)" ]; then \
+		signoff run $(SLOT_ORDER_CONFIG) -D variant=$(SLOT_ORDER_VARIANT) -D base=$(SLOT_ORDER_BASE) \
+			--only parasitics -j $(SLOT_ECO_CORES) --out build/signoff/$(SLOT_ORDER_VARIANT)_parasitics \
+			> $(ORDER_REPAIR_LOGS)/6_0_parasitics.log 2>&1 || { tail -5 $(ORDER_REPAIR_LOGS)/6_0_parasitics.log; exit 1; }; \
+	fi
+	ORDER_SPEF_DIR=$(or $(ORDER_SPEF_DIR),$(CURDIR)/build/signoff/$(SLOT_ORDER_VARIANT)_parasitics/parasitics) \
+	ORDER_START=$(ORDER_REPAIR_RESULTS)/slot_eco_database.json \
+		$(ORDER_REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ORDER_DIR)/order_repair.tcl RUN_LOG_NAME_STEM=6_0_order_repair > /dev/null
+	grep "^order repair" $(ORDER_REPAIR_LOGS)/6_0_order_repair.log
+	$(ORDER_REPAIR_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ORDER_REPAIR_VARIANT)
