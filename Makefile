@@ -201,8 +201,10 @@ mbist-drop:
 # the ECO and then the last antenna and load ECO on the routed database.
 # Then v1.2's sign-off with --record and the project's own checks on the last
 # ECO's database run beside the slot-order revision's ECO on that database;
-# the revision's own sign-off and the same own checks on its database follow
-# once both have ended. It fails when any of them fails; every check that
+# once both have ended, the revision's routed repair (slot-order-repair, with
+# its own extraction, alone so that the two never share the memory) and then
+# the revision's sign-off and the same own checks on its repaired database
+# follow. It fails when any of them fails; every check that
 # can run runs, so that one run reports them all. Thread counts are fixed,
 # so that a run repeats the last one.
 # The two sign-off runs never overlap: run side by side on 2026-12-25 (clone
@@ -228,7 +230,10 @@ signoff:
 	$(MAKE) --no-print-directory slot-order SLOT_ORDER_BASE=$(SIGNOFF_VARIANT); order_status=$$?; \
 	wait $$base_pid || status=1; \
 	if [ $$order_status -eq 0 ]; then \
-		$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_order \
+		$(MAKE) --no-print-directory slot-order-repair SLOT_ORDER_BASE=$(SIGNOFF_VARIANT); order_status=$$?; \
+	fi; \
+	if [ $$order_status -eq 0 ]; then \
+		$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT)_order_fix \
 			SIGNOFF_CONFIG=$(SLOT_ORDER_CONFIG) SIGNOFF_DEFINES="-D base=$(SIGNOFF_VARIANT)" \
 			SIGNOFF_CORES=$(SLOT_SIGNOFF_CORES) || status=1; \
 	else echo "slot-order: FAIL"; status=1; fi; \
@@ -507,15 +512,18 @@ SLOT_ORDER_ECO = SLOT_ECO_PREPARE=slot-order-sources SLOT_ECO_SOURCES=$(SLOT_ORD
 slot-order:
 	$(MAKE) --no-print-directory slot-eco $(SLOT_ORDER_ECO) SLOT_ECO_SCOPE='$(SLOT_ORDER_SCOPE)' SLOT_ECO_LIMIT=1400
 
+# the [frozen] table and the picture are of the repaired database
+# (slot-order-repair below), the revision's last
 slot-order-frozen:
-	EXPORT_ODB=$(SLOT_ORDER_RESULTS)/6_final.odb EXPORT_JSON=$(SLOT_ORDER_RESULTS)/slot_eco_final.json \
-		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(SLOT_ORDER_LOGS)/6_export_final.log 2>&1
-	python3 $(SLOT_ECO_DIR)/frozen_except.py $(SLOT_ORDER_BASE) $(SLOT_ORDER_RESULTS)/slot_eco_database.json \
-		$(SLOT_ORDER_RESULTS)/slot_eco_final.json signoff/crombec_slot_order_frozen.toml \
+	EXPORT_ODB=$(ORDER_REPAIR_RESULTS)/6_final.odb EXPORT_JSON=$(ORDER_REPAIR_RESULTS)/slot_eco_final.json \
+		openroad -python -exit $(SLOT_ECO_DIR)/export_db.py > $(ORDER_REPAIR_LOGS)/6_export_final.log 2>&1
+	python3 $(SLOT_ECO_DIR)/frozen_except.py $(SLOT_ORDER_BASE) $(ORDER_REPAIR_RESULTS)/slot_eco_database.json \
+		$(ORDER_REPAIR_RESULTS)/slot_eco_final.json signoff/crombec_slot_order_frozen.toml \
 		slot-order-frozen "eco/slot_recovery and eco/slot_order"
 
 slot-order-picture:
-	$(MAKE) --no-print-directory slot-eco-picture $(SLOT_ORDER_ECO)
+	$(PYTHON_EXE) $(SLOT_ECO_DIR)/layout_marks.py $(ORDER_REPAIR_RESULTS)/6_final.gds \
+		$(ORDER_REPAIR_REPORTS)/slot_eco_added.txt runs/$(ORDER_REPAIR_VARIANT)_layout.png 600
 
 # Repair of the ECO's new logic on its routed database with sign-off's
 # extraction of that database (eco/slot_order/order_repair.tcl), into
