@@ -529,8 +529,11 @@ slot-order-picture:
 # extraction of that database (eco/slot_order/order_repair.tcl), into
 # BASE_order_fix: on run20_eco_ant_order sign-off found the fetch's new
 # paths 2.77 ns short of setup at slow, where the ECO's placement estimate
-# had given +1.6 ns. ORDER_SPEF_DIR may name an extraction of BASE_order
-# that sign-off has already made.
+# had given +1.6 ns. The nets that it routes again get column diodes from
+# the ECO's antenna session (slot_eco_antenna.tcl), which fills the rows
+# again and lists every cell added since v1.2 for the picture; the repair
+# alone left three nets over the antenna rule on run20. ORDER_SPEF_DIR may
+# name an extraction of BASE_order that sign-off has already made.
 ORDER_REPAIR_VARIANT ?= $(SLOT_ORDER_VARIANT)_fix
 ORDER_REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(ORDER_REPAIR_VARIANT)
 ORDER_REPAIR_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(ORDER_REPAIR_VARIANT)
@@ -560,5 +563,10 @@ slot-order-repair:
 	ORDER_START=$(ORDER_REPAIR_RESULTS)/slot_eco_database.json \
 		$(ORDER_REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ORDER_DIR)/order_repair.tcl RUN_LOG_NAME_STEM=6_0_order_repair > /dev/null
 	grep "^order repair" $(ORDER_REPAIR_LOGS)/6_0_order_repair.log
+	cp $(ORDER_REPAIR_RESULTS)/6_1_fill.odb $(ORDER_REPAIR_RESULTS)/6_0_slot_routed.odb
+	cp $(ORDER_REPAIR_RESULTS)/6_1_fill.sdc $(ORDER_REPAIR_RESULTS)/6_0_slot_routed.sdc
+	SLOT_ECO_START=$(ORDER_REPAIR_RESULTS)/slot_eco_database.json \
+		$(ORDER_REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(SLOT_ECO_DIR)/slot_eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_slot_eco_antenna > /dev/null
+	grep "^slot eco" $(ORDER_REPAIR_LOGS)/6_0_slot_eco_antenna.log | grep -v "^slot eco: eco_slot_diode_"
 	$(ORDER_REPAIR_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ORDER_REPAIR_VARIANT)
