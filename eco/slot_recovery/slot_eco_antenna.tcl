@@ -50,6 +50,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # the diode's pin spans 0.38 to 1.05 um of its width
 set pin_high [expr { round(1.05 * $dbu) }]
 set diodes 0
+set diode_index 0
 
 # A pin with no free site in its column gets its diode in a free site up to
 # eight sites to either side, in its own row or the two above and below: a
@@ -145,7 +146,14 @@ proc column_diode { net iterm } {
       odb::dbInst_destroy $other
     }
     set orient [expr { (($y0 - [$first_row yMin]) / $row_height) % 2 ? "MX" : "R0" }]
-    set diode [odb::dbInst_create $block $diode_master eco_slot_diode_$diodes]
+    # a database that has been through this session once already has
+    # diodes of these names (slot-order-repair after slot-order)
+    global diode_index
+    while { [$block findInst eco_slot_diode_$diode_index] ne "NULL" } {
+      incr diode_index
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_slot_diode_$diode_index]
+    incr diode_index
     $diode setOrient $orient
     $diode setLocation $x0 $y0
     $diode setPlacementStatus FIRM
