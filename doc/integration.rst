@@ -186,6 +186,10 @@ passing (runs/slot_eco.rst). Its pins, pin order, outline and the place of
 every v1.2 cell are unchanged; only the six slots' logic differs, as
 doc/plan.rst ("Fetch and slots") describes.
 
+The slot-order revision (v1.4), a functional ECO of the slots and the
+fetch on v1.2's database followed by a routed repair of the new logic, is
+not signed off; runs/slot_order.rst gives its state.
+
 MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
 drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the

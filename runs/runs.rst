@@ -266,13 +266,13 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 20 (run20)
      - slot_order.rst
-     - v1.2 rebuilt as the slot-order revision's base: flow stages to GDS and make eco (eco end +1.089/-0.401 ns); make eco-antenna was running when the work was landed; figures so far equal runs 16, 17 and 19; no ECO, sign-off or hand-off of the revision
-     - 54,156
-     - not judged (ECO start on sign-off's extraction +0.174)
-     - not judged
-     - not judged (ECO start -0.054)
+     - v1.2 rebuilt as the slot-order revision's base (run20_eco_ant, every figure as in runs 16, 17 and 19; sign-off timing +0.19952/+0.044876 ns); the slot-order ECO (run20_eco_ant_order) failed sign-off on the fetch's new paths (stopped: slack, electrical, frozen failed); its routed repair (run20_eco_ant_order_fix) passed slack (84 of 84), electrical, frozen and equiv in an early sign-off run with three nets over the antenna rule; its antenna session was running at the landing; no whole sign-off
+     - 54,156 (ECO netlist 54,309)
+     - +0.199 (early sign-off on run20_eco_ant_order_fix, func, slow; run20_eco_ant_order -2.770)
+     - 0 (run20_eco_ant_order -5.725)
+     - +0.048
      - 0
-     - 0 (detailed route)
+     - 0 (detailed route of each ECO step)
      - not recorded
      - not recorded
 

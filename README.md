@@ -21,18 +21,24 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
-| v1.4, slot-order (not built yet) | this checkout | not built: a functional ECO on v1.2's final database (`make slot-order`) | not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
+| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO on run20_eco_ant, v1.2 rebuilt (`make slot-order`, run20_eco_ant_order), then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix before its antenna session, an early run of eleven checks: slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen and equiv pass, three nets over the antenna rule; no whole sign-off | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
 
 v1.3 is the revision released; the targets below are its figures. v1.4
 is the revision that this checkout builds: its ECO takes v1.3's patches and
 the slot-order patch onto v1.2's final database in one step, not onto
-v1.3's database. Its patches, bench run, ECO and sign-off configuration
-are in place, but its database, sign-off and hand-off views have not been
-built, and `make signoff` has not run in one piece with the slot-order step
-(runs/slot_order.rst). The slot_order bench run fails at eight slots
-without the patch and passes at six, seven and eight with it; the strict
-recovery run passes on v1.3 and the v1.4 RTL and fails on v1.2
-(runs/bench.rst). v1.3's own database, its sign-off configuration
+v1.3's database, and a routed repair with sign-off's extraction follows it.
+Run 20 (2026-12-26) rebuilt v1.2 (run20_eco_ant, every figure as in runs
+16, 17 and 19) and ran the ECO. The ECO's first database,
+run20_eco_ant_order, failed sign-off: the copied fetch gates drive long
+wires of v1.2's fetch with single-strength cells, and setup at slow missed
+by 2.770 ns, where the ECO's placement estimate had given +1.6 ns. The
+repaired database, run20_eco_ant_order_fix, is described in
+runs/slot_order.rst with what its sign-off has given so far; v1.4 is not
+signed off, and `make signoff` has not run in one piece with the slot-order
+and repair steps. The slot_order bench run fails at eight slots without
+the patch and passes at six, seven and eight with it; the strict recovery
+run passes on v1.3 and the v1.4 RTL and fails on v1.2 (runs/bench.rst).
+v1.3's own database, its sign-off configuration
 (signoff/crombec_slot_eco.toml and its [frozen] table) and `make
 check-slot-eco` are outside `make signoff` and `make check`; at commit
 7a86575 `make signoff` builds v1.2 and v1.3 and signs both off (run 19,
@@ -46,16 +52,21 @@ own from the functional mode's SDC, as the SDC hand-off resolves it
 (`test_mode` and `mbist_mode` held at 0), without its `set_driving_cell`
 lines, so that no arc carries the board driver's delay; `make handoff`
 fails if any corner's model has an arc from `vin_de` or `vin_vsync` to
-`core_clk`. On run 20's routed database the slow model written this way
-has no such arc, where the one written from the flow SDC has two from each
-(runs/slot_order.rst, "Hand-off Liberty"). v1.3's views were written from
-the flow SDC (commit fd3a5eb), the way that gives those arcs; no view has
-been written from a signed-off database with this change yet.
+`core_clk`. Written this way on run20_eco_ant_order, the slow, typical and
+fast models have no such arc, only the setup and hold arcs of both pins to
+`vin_clk`, and the fast model has the fast corner's delays (clock to
+`vout_rgb[0]` 2.43 ns at 1 pF, against 5.73 ns in the slow model;
+runs/excerpts/run20_eco_ant_order_handoff_arcs.txt). That database is not
+signed off, and no view has been written from a signed-off database of
+v1.4. v1.3's delivered views were written from the flow SDC (commit
+fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,165 s (36.1 minutes) on a clean clone of commit 6a85dd7 with an empty
-HOME, beside run 20's ECO; the commits after it change only run records
-and this README.
+2,891 s (48.2 minutes) on a clean clone of commit 42fe3be with an empty
+HOME, beside run 20's ECO report and GDS steps; the commits after it change
+the ECO scripts outside `make check`, the [frozen] table that `make check`
+reads (checked again as said in runs/slot_order.rst), run records and this
+README.
 
 ## Test command
 
@@ -76,17 +87,20 @@ signoff/crombec_slot_order.toml.
 `make signoff` builds v1.2 from this checkout (`synth floorplan place cts
 route final gds`, `eco`, `eco-antenna`), then runs v1.2's sign-off with
 `--record` and its own checks beside the slot-order ECO (`slot-order`),
-and after both the ECO's sign-off and own checks; it fails when either
-fails. The own checks are `utilization scan-wire scan-check-routed scan-sim
-capture-sim xcheck-netlist mbist-sim mbist-drop`. Other targets:
+then the routed repair of the ECO (`slot-order-repair`, alone), and then
+the repaired database's sign-off and own checks; it fails when either
+sign-off fails. The own checks are `utilization scan-wire scan-check-routed
+scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop`. Other targets:
 `route-trial`, `spi-timing`, `slot-order SLOT_ORDER_BASE=BASE` (into
 `BASE_order`, where BASE is v1.2's final variant, such as run20_eco_ant),
-`slot-order-frozen` and `slot-order-picture` with the same argument, and
-`handoff` (for v1.4: `FLOW_VARIANT=BASE_order
+`slot-order-repair` (into `BASE_order_fix`, with `ORDER_SPEF_DIR` naming
+an extraction of `BASE_order` that sign-off has made, or none),
+`slot-order-frozen` and `slot-order-picture` (of `BASE_order_fix`) with
+the same argument, and `handoff` (for v1.4: `FLOW_VARIANT=BASE_order_fix
 SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
 base=BASE"`). The sign-off commands are `signoff run signoff/crombec.toml
 -D variant=BASE` and `signoff run signoff/crombec_slot_order.toml -D
-base=BASE -D variant=BASE_order`.
+base=BASE -D variant=BASE_order_fix`.
 
 ## Targets (slot-recovery revision)
 
@@ -118,11 +132,21 @@ base=BASE -D variant=BASE_order`.
 
 ## Open
 
-- The slot-order revision (v1.4) has no database, sign-off or hand-off
-  views yet: run 20 rebuilt v1.2 up to its ECOs and stopped there
-  (runs/slot_order.rst). The delivered views of v1.3 have Liberty models
-  written from the flow SDC, which gives arcs from `vin_de` and
-  `vin_vsync` to `core_clk` that the functional chip does not have.
+- The slot-order revision (v1.4) is not signed off. Its first ECO
+  database failed sign-off on the fetch's new paths (setup -2.770 ns at
+  slow, six slew and one capacitance misses); the routed repair's
+  database, run20_eco_ant_order_fix, passed slack, electrical, frozen and
+  equiv in an early sign-off run and had three nets over the antenna rule;
+  its antenna session was running at the landing, and the whole sign-off
+  with its drc, lvs, gatesim and record has not run (runs/slot_order.rst). Its hand-off views have not been written from a
+  signed-off database, so the delivered views are still v1.3's, whose
+  Liberty models were written from the flow SDC and have arcs from
+  `vin_de` and `vin_vsync` to `core_clk` that the functional chip does not
+  have. make spi-timing has not run on a v1.4 database.
+- The slot-order ECO's own placement estimate missed its long fetch nets
+  by over 4 ns of setup; the routed repair with sign-off's extraction is a
+  second step (`slot-order-repair`), not part of the ECO session, and it
+  resizes four v1.2 cells of the fetch.
 - core_clk skew 0.471 ns at slow and 0.364 ns at fast against the plan's
   0.40 and 0.20 ns, setup and hold met; runs/sixth_signoff.rst ("Clock tree").
 - SRAM clock pins against the registers' mean at slow: u_bank0 -1.447 ns,
