@@ -266,7 +266,7 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 20 (run20)
      - slot_order.rst
-     - v1.2 rebuilt as the slot-order revision's base (run20_eco_ant, every figure as in runs 16, 17 and 19; sign-off timing +0.19952/+0.044876 ns); the slot-order ECO (run20_eco_ant_order) failed sign-off on the fetch's new paths (stopped: slack, electrical, frozen failed); its routed repair (run20_eco_ant_order_fix) passed slack (84 of 84), electrical, frozen and equiv in an early sign-off run with three nets over the antenna rule; its antenna session was running at the landing; no whole sign-off
+     - v1.2 rebuilt as the slot-order revision's base (run20_eco_ant, every figure as in runs 16, 17 and 19; sign-off timing +0.19952/+0.044876 ns); the slot-order ECO (run20_eco_ant_order) failed sign-off on the fetch's new paths (stopped: slack, electrical, frozen failed); its routed repair and antenna session (run20_eco_ant_order_fix) passed the 13 sign-off checks that need no GDS (slack 84 of 84, electrical, frozen, antenna, equiv among them); no whole sign-off
      - 54,156 (ECO netlist 54,309)
      - +0.199 (early sign-off on run20_eco_ant_order_fix, func, slow; run20_eco_ant_order -2.770)
      - 0 (run20_eco_ant_order -5.725)

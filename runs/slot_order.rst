@@ -308,14 +308,43 @@ The second run found the same three nets and put column diodes under
 their gate pins, except two on the loads of ``u_core/net24322``
 (``u_core/u_list1_collar/_435_/A1`` and ``u_core/u_bank1_collar/_282_/A1``,
 beside the macros' collars), for which no free site lay within eight
-sites and two rows. It was in its detailed route at the landing
-(11:47 UTC), so whether ``u_core/net24322`` passes the rule after that
-round, the report, GDS, seal ring and fill of the final database, and any
-sign-off of it are not known. The [frozen] table committed with this
-record is the one that ``make slot-order-frozen`` wrote from the repaired
-database before the antenna session, with which the frozen check passed
-above; that session adds only diodes and takes out decap and filler
-cells, which the check does not count.
+sites and two rows. One round of three diodes and a detailed route (0
+violations) left no net over the rule, and the session ended at about
+11:57. The report step followed (to 12:06); ``make slot-order-frozen``
+then wrote the same except list as before the antenna session (1,010
+removed, 3 moved), since that session adds only diodes and takes out only
+decap and filler cells.
+
+Sign-off's checks that need no GDS then ran on the final database
+(``signoff run signoff/crombec_slot_order.toml -D
+variant=run20_eco_ant_order_fix -D base=run20_eco_ant --only
+parasitics,timing,electrical,frozen,antenna,placement,equiv,structure -j
+12``, from 12:06 UTC; runs/excerpts/run20_eco_ant_order_fix_early2_signoff.txt):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  placement    3 of 3 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  antenna      1 of 1 items passed, 104 s
+   PASS  frozen       6 of 6 items passed, 152 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   37 of 37 items passed, 214 s
+   PASS  corners      18 of 18 items passed, 220 s
+   PASS  slack        84 of 84 items passed, 220 s
+   PASS  exceptions   3 of 3 items passed, 325 s
+   PASS  clocks       44 of 44 items passed, 326 s
+   PASS  constrained  33 of 33 items passed, 326 s
+   PASS  sdc          40 of 40 items passed, 326 s
+   SIGNOFF PARTIAL crombec_slot_order (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, macros, grid, routing, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
+Setup +0.1988 ns and hold +0.0477 ns as before the antenna session; the
+frozen figures are 1,015 cells added, 1,010 removed, 4 resized, 3 moved
+and 3,341 nets routed again (worst paths:
+runs/excerpts/run20_eco_ant_order_fix_worst_paths.txt). GDS, seal ring
+and fill of the final database ran beside it. The whole
+sign-off, with drc, lvs, routing, gatesim, mutants, rtl, power, ir, goals
+and record, has not run on it, so the revision is not signed off.
 
 Hand-off Liberty
 ================
@@ -391,25 +420,37 @@ doc/interface.rst ("SPI frame") gives 34.7 ns from SCK falling to
 ``spi_miso`` at the pins, 7.0 ns left of the 41.7 ns half period at
 12 MHz, and 34.6 ns from CS_N rising to the release. The release path goes
 through the pad's enable; the report takes the worse of its enable and
-disable arcs. The database is v1.2's before its two ECOs;
-``make spi-timing`` has not run on a database of the slot-order revision.
+disable arcs. That database is v1.2's before its two ECOs. On the
+revision's final database, ``make spi-timing
+FLOW_VARIANT=run20_eco_ant_order_fix
+SPI_SPEF=build/signoff/run20_eco_ant_order_fix_early2/parasitics/slow_1p08V_125C.spef``
+(sign-off's extraction from the early run above) gave:
+
+.. code-block:: text
+
+   spi timing: sck_to_miso input 1.371 ns, setup 0.491 ns, first stage clock 2.516 ns, launch clock 2.858 ns, launch to pin 6.310 ns, total 34.556 ns
+   spi timing: cs_n_to_release input 1.331 ns, setup 0.469 ns, first stage clock 2.538 ns, launch clock 2.825 ns, launch to pin 6.495 ns, total 34.625 ns
+
+The release is 22 ps later than on run20, over the 34.6 ns that
+doc/interface.rst gave; it now gives at most 34.7 ns for both paths, with
+both databases' figures.
 
 What was not run
 ================
 
-- The whole sign-off of run20_eco_ant_order_fix after its antenna
-  session, with ``--record`` and ``--release``: of sign-off's checks only
-  the early set above has run on the repaired database, and lock, design,
-  bench, coverage, mutants, gatesim, size, rtl, structure, crossings,
-  routing, macros, grid, power, ir, drc, lvs, goals and record have not.
+- The whole sign-off of run20_eco_ant_order_fix, with ``--record`` and
+  ``--release``: of sign-off's checks only the early set above has run on
+  the final database, and lock, design, bench, coverage, mutants, gatesim,
+  size, rtl, crossings, routing, macros, grid, power, ir, drc, lvs, goals
+  and record have not.
   runs/signoff.csv has no row of the revision.
 - The own checks (utilization, scan-wire, scan-check-routed, scan-sim,
   capture-sim, xcheck-netlist, mbist-sim, mbist-drop) on the repaired
   database; on run20_eco_ant_order the first four passed before its
   sign-off run was stopped.
 - ``make handoff`` on the repaired database, so no view of the revision
-  comes from a signed-off database; ``make spi-timing`` on a database of
-  the revision; ``make slot-order-picture`` of the repaired database.
+  comes from a signed-off database; ``make slot-order-picture`` of the
+  repaired database.
 - ``make slot-order`` in one piece with the column-diode fix (its antenna
   session ran again by hand with the target's command), ``make
   slot-order-repair`` in one piece with its antenna session (the session

@@ -21,7 +21,7 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
-| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO on run20_eco_ant, v1.2 rebuilt (`make slot-order`, run20_eco_ant_order), then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix before its antenna session, an early run of eleven checks: slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen and equiv pass, three nets over the antenna rule; no whole sign-off | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
+| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO on run20_eco_ant, v1.2 rebuilt (`make slot-order`, run20_eco_ant_order), then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix, the checks that need no GDS (13 of them, `SIGNOFF PARTIAL`): all pass, slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen, antenna, equiv; the whole sign-off has not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
 
 v1.3 is the revision released; the targets below are its figures. v1.4
 is the revision that this checkout builds: its ECO takes v1.3's patches and
@@ -137,14 +137,15 @@ base=BASE -D variant=BASE_order_fix`.
 - The slot-order revision (v1.4) is not signed off. Its first ECO
   database failed sign-off on the fetch's new paths (setup -2.770 ns at
   slow, six slew and one capacitance misses); the routed repair's
-  database, run20_eco_ant_order_fix, passed slack, electrical, frozen and
-  equiv in an early sign-off run and had three nets over the antenna rule;
-  its antenna session was running at the landing, and the whole sign-off
-  with its drc, lvs, gatesim and record has not run (runs/slot_order.rst). Its hand-off views have not been written from a
+  database, run20_eco_ant_order_fix, passed the 13 checks of sign-off
+  that need no GDS (slack, electrical, frozen, antenna and equiv among
+  them), but the whole sign-off with drc, lvs, routing, gatesim, mutants,
+  rtl, power, ir, goals and record, and the own checks, have not run on it
+  (runs/slot_order.rst). Its hand-off views have not been written from a
   signed-off database, so the delivered views are still v1.3's, whose
   Liberty models were written from the flow SDC and have arcs from
   `vin_de` and `vin_vsync` to `core_clk` that the functional chip does not
-  have. make spi-timing has not run on a v1.4 database.
+  have.
 - The slot-order ECO's own placement estimate missed its long fetch nets
   by over 4 ns of setup; the routed repair with sign-off's extraction is a
   second step (`slot-order-repair`), not part of the ECO session, and it
