@@ -342,7 +342,10 @@ Setup +0.1988 ns and hold +0.0477 ns as before the antenna session; the
 frozen figures are 1,015 cells added, 1,010 removed, 4 resized, 3 moved
 and 3,341 nets routed again (worst paths:
 runs/excerpts/run20_eco_ant_order_fix_worst_paths.txt). GDS, seal ring
-and fill of the final database ran beside it. The whole
+and fill of the final database ran beside it. ``make slot-order-picture
+FLOW_VARIANT=run20`` drew the final database (6_final.gds of 12:07) as
+runs/run20_eco_ant_order_fix_layout.png, with the 1,049 cells added since
+v1.2 in red (1,037 of the ECO, 9 of the repair, 3 diodes). The whole
 sign-off, with drc, lvs, routing, gatesim, mutants, rtl, power, ir, goals
 and record, has not run on it, so the revision is not signed off.
 
@@ -449,8 +452,7 @@ What was not run
   database; on run20_eco_ant_order the first four passed before its
   sign-off run was stopped.
 - ``make handoff`` on the repaired database, so no view of the revision
-  comes from a signed-off database; ``make slot-order-picture`` of the
-  repaired database.
+  comes from a signed-off database.
 - ``make slot-order`` in one piece with the column-diode fix (its antenna
   session ran again by hand with the target's command), ``make
   slot-order-repair`` in one piece with its antenna session (the session

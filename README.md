@@ -21,7 +21,7 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
-| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix, the checks that need no GDS (13 of them, `SIGNOFF PARTIAL`): all pass, slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen, antenna, equiv; the whole sign-off has not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
+| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix, the checks that need no GDS (13 of them, `SIGNOFF PARTIAL`): all pass, slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen, antenna, equiv; the whole sign-off has not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
 
 v1.3 is the revision released; the targets below are its figures. v1.4
 is the revision that this checkout builds: its ECO takes v1.3's patches and
