@@ -345,7 +345,8 @@ runs/excerpts/run20_eco_ant_order_fix_worst_paths.txt). GDS, seal ring
 and fill of the final database ran beside it. ``make slot-order-picture
 FLOW_VARIANT=run20`` drew the final database (6_final.gds of 12:07) as
 runs/run20_eco_ant_order_fix_layout.png, with the 1,049 cells added since
-v1.2 in red (1,037 of the ECO, 9 of the repair, 3 diodes). The whole
+v1.2 in red (1,037 of the ECO, 9 of the repair, 3 diodes). GDS, seal
+ring and fill ended at 12:21 (6_final_filled.gds). The whole
 sign-off, with drc, lvs, routing, gatesim, mutants, rtl, power, ir, goals
 and record, has not run on it, so the revision is not signed off.
 

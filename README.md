@@ -62,13 +62,9 @@ v1.4. v1.3's delivered views were written from the flow SDC (commit
 fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,891 s (48.2 minutes) on a clean clone of commit 42fe3be with an empty
-HOME, beside run 20's ECO report and GDS steps. The commits after it
-change the ECO scripts and Makefile targets outside `make check`, the
-[frozen] table that `make check` reads, run records, documents and this
-README; on a clean clone of 18a1b6f, `make check-slot-order check-handoff
-check-model` passed (exit code 0) in 480 s, the whole of `.ci/run` was not
-run on it.
+2,167 s (36.1 minutes) on a clean clone of commit 2384875 with an empty
+HOME; the commit after it adds the revision's layout picture and text of
+the run record and this README only.
 
 ## Test command
 
