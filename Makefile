@@ -43,11 +43,24 @@ final:
 # sign-off reads.
 CHIP_GDS = $(ORFS_RESULTS)/6_final_filled.gds
 
+# It is made again when the content of the routed GDS or of
+# flow/seal_fill.py changes, not their dates, since a new checkout dates
+# every file anew: the stamp holds their SHA-256 sums and is written only
+# when they differ from it.
+CHIP_GDS_INPUTS = $(ORFS_RESULTS)/6_final_filled.inputs
+
 gds: $(CHIP_GDS)
 
-$(CHIP_GDS): $(ORFS_RESULTS)/6_final.gds flow/seal_fill.py
+.PHONY: FORCE
+FORCE:
+
+$(CHIP_GDS_INPUTS): FORCE
+	{ sha256sum < $(ORFS_RESULTS)/6_final.gds; sha256sum < flow/seal_fill.py; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP_GDS): $(CHIP_GDS_INPUTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-		klayout -n sg13g2 -zz -r flow/seal_fill.py -rd input=$< -rd output=$@ \
+		klayout -n sg13g2 -zz -r flow/seal_fill.py -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@ \
 		> $(ORFS_LOGS)/6_seal_fill.log 2>&1 || (tail -20 $(ORFS_LOGS)/6_seal_fill.log; exit 1)
 	grep -E "seal ring|fill|%" $(ORFS_LOGS)/6_seal_fill.log
 
