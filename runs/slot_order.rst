@@ -14,8 +14,11 @@ runs/bench.rst ("Slot command order").
 Run 20 rebuilt v1.2 from a clean build folder as the ECO's base
 (run20_eco_ant), then ran the ECO (run20_eco_ant_order), a first sign-off
 and the hand-off views of it, and a routed repair of the ECO's new logic
-(run20_eco_ant_order_fix) with part of sign-off on it. The revision is
-not signed off. Thread counts were 12 for the flow and the ECOs.
+(run20_eco_ant_order_fix) with part of sign-off on it, all on
+2026-12-26; the whole sign-off of the repaired database followed the same
+day from the same build folder ("Whole sign-off": ``SIGNOFF PASS
+crombec_slot_order``, 30 checks). Thread counts were 12 for the flow and
+the ECOs.
 
 v1.2 rebuilt
 ============
@@ -349,6 +352,67 @@ v1.2 in red (1,037 of the ECO, 9 of the repair, 3 diodes). GDS, seal
 ring and fill ended at 12:21 (6_final_filled.gds). The whole
 sign-off, with drc, lvs, routing, gatesim, mutants, rtl, power, ir, goals
 and record, has not run on it, so the revision is not signed off.
+
+Whole sign-off
+==============
+
+``make signoff-checks FLOW_VARIANT=run20_eco_ant_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=run20_eco_ant" SIGNOFF_CORES=11`` (``signoff run
+signoff/crombec_slot_order.toml -D variant=run20_eco_ant_order_fix -D
+base=run20_eco_ant -j 11 --record`` with the own checks beside it) ran from
+14:38 to 16:31 UTC on 2026-12-26 on commit 43e4431, from a new checkout
+with the build folder of the runs above, alone on the machine. It ended
+with exit code 0:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 521 s
+   PASS  frozen       6 of 6 items passed, 537 s
+   PASS  gatesim      24 of 24 items passed, 1960 s
+   PASS  lvs          26 of 26 items passed, 3070 s
+   PASS  routing      5 of 5 items passed, 3098 s
+   PASS  mutants      2 of 2 items passed, 3344 s
+   PASS  rtl          7 of 7 items passed, 3454 s
+   PASS  drc          3 of 3 items passed, 6744 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS crombec_slot_order: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every check's status line, the figures, the frozen and goal items and the
+own checks' result lines are in
+runs/excerpts/run20_eco_ant_order_fix_signoff_summary.txt; the worst paths
+in runs/excerpts/run20_eco_ant_order_fix_worst_paths.txt (the same paths
+and slacks as the early runs above); and the slack per check, mode and
+corner against v1.2 as rebuilt (the timing group on run20_eco_ant) in
+runs/excerpts/run20_eco_ant_order_fix_slack_table.txt, written by
+eco/slot_recovery/slack_table.py. The largest changes are +0.017 ns of
+hold at slow in func and mbist and -0.018 ns of recovery in shift and
+capture; setup at slow in func moved from +0.19952 to +0.19880 ns on the
+same crossbar path.
+
+The figures recorded: setup +0.1988 ns, hold +0.047746 ns, 58,775 cells
+in the synthesised netlist, 1.2947 mm2 of cells, 4.2652e+06 um of wire and
+110.55 mW (workload, typical corner). Size counts 54,289 logic cells
+without buffers and ties; coverage is 99.4% of lines and 99.3% of
+branches; mutants 26 of 30 (2 more proved equivalent) and 19 of 20 in
+control, with the survivors 6, 8, 22, 31 and 92 of the revision's earlier
+mutants run (runs/bench.rst, "Slot command order"); IR drop 0.616% on VSS and 0.605% on
+VDD; DRC ran 863 rules and density with no violation, LVS 26 of 26 items;
+the frozen check counts 1,015 cells added, 1,010 removed, 4 resized, 3
+moved and 3,341 nets routed again, within the goals of
+signoff/crombec_slot_order.toml.
+
+The own checks passed: utilization 53.0% (67,801 standard cells), scan
+wire 3.65%, the chains traced on the routed database (1,329 to 1,330
+flops, spread 0.08%), shift through every chain on the final netlist,
+capture in both clocks at 0 and 2 ns of skew, the four-state reset check
+on the final netlist, MBIST on the RTL and the final netlist (every clean
+macro's signature cf50, stuck bits flagged on u_bank6 and u_list0) and the
+MBIST drop (group 1: 1.02% on VSS, 0.89% on VDD at 131.5 mW; group 0:
+0.98%, 0.88%), each with its bad input failing. The DRC decks took 112
+minutes, the longest part; the first deck (extra0) ran alone for its last
+half hour.
 
 Hand-off Liberty
 ================

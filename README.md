@@ -8,7 +8,7 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Slot-recovery revision, run17_eco_ant_slot_b (Metal2 to Metal4, the ECO's cells in red)](runs/run17_eco_ant_slot_b_layout.png)
+![Slot-order revision, run20_eco_ant_order_fix (Metal2 to Metal4, the cells added since v1.2 in red)](runs/run20_eco_ant_order_fix_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
@@ -21,28 +21,26 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
-| v1.4, slot-order (not signed off) | this checkout | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | on run20_eco_ant_order: slack, electrical and frozen failed (fetch setup -2.770 ns at slow), run stopped; on run20_eco_ant_order_fix, the checks that need no GDS (13 of them, `SIGNOFF PARTIAL`): all pass, slack 84 of 84 (setup +0.1988, hold +0.0477 ns), electrical, frozen, antenna, equiv; the whole sign-off has not run | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch); the hand-off Liberty written from the functional mode |
+| v1.4, slot-order | 23da0d1 (sign-off record) | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 30 passed` (`--record` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
 
-v1.3 is the revision released; the targets below are its figures. v1.4
-is the revision that this checkout builds: its ECO takes v1.3's patches and
-the slot-order patch onto v1.2's final database in one step, not onto
-v1.3's database, and a routed repair with sign-off's extraction follows it.
-Run 20 (2026-12-26) rebuilt v1.2 (run20_eco_ant, every figure as in runs
-16, 17 and 19) and ran the ECO. The ECO's first database,
-run20_eco_ant_order, failed sign-off: the copied fetch gates drive long
-wires of v1.2's fetch with single-strength cells, and setup at slow missed
-by 2.770 ns, where the ECO's placement estimate had given +1.6 ns. The
-repaired database, run20_eco_ant_order_fix, passes the 13 checks of
-sign-off that need no GDS (runs/slot_order.rst); its whole sign-off has not
-run, so v1.4 is not signed off, and `make signoff` has not run in one piece
-with the slot-order and repair steps. The slot_order bench run fails at eight slots without
-the patch and passes at six, seven and eight with it; the strict recovery
-run passes on v1.3 and the v1.4 RTL and fails on v1.2 (runs/bench.rst).
-v1.3's own database, its sign-off configuration
-(signoff/crombec_slot_eco.toml and its [frozen] table) and `make
-check-slot-eco` are outside `make signoff` and `make check`; at commit
-7a86575 `make signoff` builds v1.2 and v1.3 and signs both off (run 19,
-2026-12-25, 5 h 52 min, exit 0: `SIGNOFF PASS crombec: 28 passed`,
+v1.4 is the revision that this checkout builds, and the targets below are
+its figures. Its ECO takes v1.3's patches and the slot-order patch onto
+v1.2's final database in one step, not onto v1.3's database, and a routed
+repair with sign-off's extraction follows it, since the copied fetch gates
+drive long wires of v1.2's fetch (runs/slot_order.rst). Run 20
+(2026-12-26) rebuilt v1.2 (run20_eco_ant, every figure as in runs 16, 17
+and 19), ran the ECO and the repair, and signed off the repaired database,
+run20_eco_ant_order_fix: `SIGNOFF PASS crombec_slot_order`, 30 checks, with
+every own check passing (runs/excerpts/run20_eco_ant_order_fix_signoff_summary.txt).
+`make signoff` has not run in one piece with the slot-order and repair
+steps; by the parts timed it takes about 6 h 40 min. The slot_order bench
+run fails at eight slots without the patch and passes at six, seven and
+eight with it; the strict recovery run passes on v1.3 and the v1.4 RTL and
+fails on v1.2 (runs/bench.rst). v1.3's own database, its sign-off
+configuration (signoff/crombec_slot_eco.toml and its [frozen] table) and
+`make check-slot-eco` are outside `make signoff` and `make check`; at
+commit 7a86575 `make signoff` builds v1.2 and v1.3 and signs both off (run
+19, 2026-12-25, 5 h 52 min, exit 0: `SIGNOFF PASS crombec: 28 passed`,
 `SIGNOFF PASS crombec_slot_eco: 29 passed`; runs/slot_eco.rst).
 
 The hand-off views (`make handoff`: GDS with seal ring and fill, abstract
@@ -100,52 +98,50 @@ base=BASE"`). The sign-off commands are `signoff run signoff/crombec.toml
 -D variant=BASE` and `signoff run signoff/crombec_slot_order.toml -D
 base=BASE -D variant=BASE_order_fix`.
 
-## Targets (slot-recovery revision)
+## Targets (slot-order revision)
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.189 ns at slow in func (crossbar rotation into u_bank1) | run17_eco_ant_slot_b sign-off |
-| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run17_eco_ant_slot_b sign-off |
-| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.045 ns (fast) | run17_eco_ant_slot_b sign-off |
-| recovery and removal | test reset in shift and capture | met, worst +0.335 ns | run17_eco_ant_slot_b sign-off |
-| clock tree | skew and latency per clock | as v1.2 (the ECO adds no flop and holds every clock cell): core_clk skew 0.471 ns slow, 0.364 fast against 0.40 / 0.20 (open); clock slew 128.9 ps and the clocks group pass | run16_eco_ant clock report; run17_eco_ant_slot_b sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run17_eco_ant_slot_b sign-off |
-| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run17_eco_ant_slot_b sign-off |
-| utilization | 53% on the routed chip | 53.0% (1.294 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run17_eco_ant_slot_b, `make utilization` |
-| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run17_eco_ant_slot_b |
+| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.1988 ns at slow in func (crossbar rotation into u_bank1) | run20_eco_ant_order_fix sign-off |
+| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run20_eco_ant_order_fix sign-off |
+| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.0477 ns (fast) | run20_eco_ant_order_fix sign-off |
+| recovery and removal | test reset in shift and capture | met, worst +0.334 ns | run20_eco_ant_order_fix sign-off |
+| clock tree | skew and latency per clock | as v1.2 (the ECO and its repair add no flop and change no clock cell): core_clk skew 0.471 ns slow, 0.364 fast against 0.40 / 0.20 (open); clock slew 128.9 ps and the clocks group pass | run16_eco_ant clock report; run20_eco_ant_order_fix sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run20_eco_ant_order_fix sign-off |
+| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run20_eco_ant_order_fix sign-off |
+| utilization | 53% on the routed chip | 53.0% (1.295 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run20_eco_ant_order_fix, `make utilization` |
+| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run20_eco_ant_order_fix |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` of the revision |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` of the revision |
-| size | about 32,000 cells, 6 to 8 slots | 54,199 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run17_eco_ant_slot_b sign-off, size |
-| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run17_eco_ant_slot_b, `make scan-check-routed scan-sim` |
-| scan wire | under 8% of signal wire | 3.66% | run17_eco_ant_slot_b, `make scan-wire` |
-| bench | every run passes | 17 of 17 on the patched RTL (the strict recovery run among them; it fails on v1.2); 24 of 24 gate-level runs | run17_eco_ant_slot_b sign-off |
-| coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | run17_eco_ant_slot_b sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control | run17_eco_ant_slot_b sign-off |
-| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run17_eco_ant_slot_b, `make mbist-sim` |
-| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run17_eco_ant_slot_b, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.615% VSS, 0.605% VDD at 110.5 mW (workload, typical corner) | run17_eco_ant_slot_b sign-off |
-| DRC, LVS | clean | DRC and LVS pass | run17_eco_ant_slot_b sign-off |
-| antenna | kit rule | no net over the rule | run17_eco_ant_slot_b sign-off |
-| ECO size | the patch's goals | 989 cells added, 994 removed, none moved or resized, 3,242 nets rerouted; ports, pins, pin order, outline and placement frozen | run17_eco_ant_slot_b sign-off, frozen and goals |
+| size | about 32,000 cells, 6 to 8 slots | 54,289 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run20_eco_ant_order_fix sign-off, size |
+| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run20_eco_ant_order_fix, `make scan-check-routed scan-sim` |
+| scan wire | under 8% of signal wire | 3.65% | run20_eco_ant_order_fix, `make scan-wire` |
+| bench | every run passes | 17 of 17 on the patched RTL (the strict recovery run among them; it fails on v1.2); 24 of 24 gate-level runs | run20_eco_ant_order_fix sign-off |
+| coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | run20_eco_ant_order_fix sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control | run20_eco_ant_order_fix sign-off |
+| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run20_eco_ant_order_fix, `make mbist-sim` |
+| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run20_eco_ant_order_fix, `make mbist-drop` |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.616% VSS, 0.605% VDD at 110.5 mW (workload, typical corner) | run20_eco_ant_order_fix sign-off |
+| DRC, LVS | clean | DRC and LVS pass | run20_eco_ant_order_fix sign-off |
+| antenna | kit rule | no net over the rule | run20_eco_ant_order_fix sign-off |
+| ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,341 nets rerouted; ports, pins, pin order and outline frozen, every other v1.2 cell in place | run20_eco_ant_order_fix sign-off, frozen and goals |
 
 ## Open
 
-- The slot-order revision (v1.4) is not signed off. Its first ECO
-  database failed sign-off on the fetch's new paths (setup -2.770 ns at
-  slow, six slew and one capacitance misses); the routed repair's
-  database, run20_eco_ant_order_fix, passed the 13 checks of sign-off
-  that need no GDS (slack, electrical, frozen, antenna and equiv among
-  them), but the whole sign-off with drc, lvs, routing, gatesim, mutants,
-  rtl, power, ir, goals and record, and the own checks, have not run on it
-  (runs/slot_order.rst). Its hand-off views have not been written from a
-  signed-off database, so the delivered views are still v1.3's, whose
-  Liberty models were written from the flow SDC and have arcs from
-  `vin_de` and `vin_vsync` to `core_clk` that the functional chip does not
-  have.
 - The slot-order ECO's own placement estimate missed its long fetch nets
   by over 4 ns of setup; the routed repair with sign-off's extraction is a
   second step (`slot-order-repair`), not part of the ECO session, and it
   resizes four v1.2 cells of the fetch.
+- `make signoff` has not run in one piece since the slot-order and repair
+  steps joined it; its parts ran one by one in run 20 with the targets'
+  commands (runs/slot_order.rst, "What was not run"), and it takes about
+  6 h 40 min by the parts timed. From an empty build folder v1.4 needs
+  v1.2's flow and ECOs (about 3.5 h) before the ECO, the repair and the
+  sign-off.
+- The flow's own stages (synthesis to the final database) are redone by
+  file date, as OpenROAD-flow-scripts does, so make on a kept build folder
+  after a new checkout redoes them; only the seal ring and fill step
+  compares content.
 - core_clk skew 0.471 ns at slow and 0.364 ns at fast against the plan's
   0.40 and 0.20 ns, setup and hold met; runs/sixth_signoff.rst ("Clock tree").
 - SRAM clock pins against the registers' mean at slow: u_bank0 -1.447 ns,
