@@ -168,8 +168,8 @@ Scan shares video pins: ``scan_in[7:0]`` on ``vin_rgb[7:0]``, ``scan_en`` on
 SCAN instruction, so a board that never drives the TAP sees them as video
 pins.
 
-Sign-off state as of run 16
-===========================
+Sign-off state
+==============
 
 The chip is signed off: run 16's ``make signoff`` from a clean checkout
 gave ``SIGNOFF PASS`` on run16_eco_ant, its last ECO, with every own check
@@ -186,9 +186,16 @@ passing (runs/slot_eco.rst). Its pins, pin order, outline and the place of
 every v1.2 cell are unchanged; only the six slots' logic differs, as
 doc/plan.rst ("Fetch and slots") describes.
 
-The slot-order revision (v1.4), a functional ECO of the slots and the
-fetch on v1.2's database followed by a routed repair of the new logic, is
-not signed off; runs/slot_order.rst gives its state.
+The slot-order revision (v1.4) is a functional ECO of the slots and the
+fetch on v1.2's database followed by a routed repair of the new logic
+(run20_eco_ant_order_fix). Its sign-off on the configuration
+signoff/crombec_slot_order.toml gave ``SIGNOFF PASS`` with every own check
+passing (runs/slot_order.rst, "Whole sign-off"). Its pins, pin order and
+outline are unchanged; of v1.2's cells only those that the frozen table
+lists were removed, and four fetch cells were sized up, three of which
+the legaliser moved. Its behaviour differs from v1.2 only in the slots and in
+the order of the fetch's span commands, as doc/plan.rst ("Fetch and
+slots") describes.
 
 MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a

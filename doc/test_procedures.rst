@@ -510,8 +510,6 @@ What has been run
   early must fail. Both pass, with the bad cases failing, on
   run17_eco_ant_slot_b, the database of release v1.3 (runs/slot_eco.rst,
   "Sign-off"), and in run 19's clean rebuild on run19_eco_ant_slot and
-  run19_eco_ant (runs/excerpts/run19_make_signoff.txt). On
-  run20_eco_ant_order, the slot-order revision's first ECO database,
-  scan-sim passed and capture-sim was stopped with its sign-off run
-  (runs/slot_order.rst); neither has run on a signed-off database of that
-  revision.
+  run19_eco_ant (runs/excerpts/run19_make_signoff.txt), and on
+  run20_eco_ant_order_fix, the slot-order revision's signed-off database
+  (runs/slot_order.rst, "Whole sign-off").

@@ -266,15 +266,15 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 20 (run20)
      - slot_order.rst
-     - v1.2 rebuilt as the slot-order revision's base (run20_eco_ant, every figure as in runs 16, 17 and 19; sign-off timing +0.19952/+0.044876 ns); the slot-order ECO (run20_eco_ant_order) failed sign-off on the fetch's new paths (stopped: slack, electrical, frozen failed); its routed repair and antenna session (run20_eco_ant_order_fix) passed the 13 sign-off checks that need no GDS (slack 84 of 84, electrical, frozen, antenna, equiv among them); no whole sign-off
-     - 54,156 (ECO netlist 54,309)
-     - +0.199 (early sign-off on run20_eco_ant_order_fix, func, slow; run20_eco_ant_order -2.770)
+     - v1.2 rebuilt as the slot-order revision's base (run20_eco_ant, every figure as in runs 16, 17 and 19; sign-off timing +0.19952/+0.044876 ns); the slot-order ECO (run20_eco_ant_order) failed sign-off on the fetch's new paths (stopped: slack, electrical, frozen failed); its routed repair and antenna session (run20_eco_ant_order_fix) passed the whole sign-off: SIGNOFF PASS crombec_slot_order, 30 checks, every own check PASS
+     - 54,156 (ECO netlist 54,289 in sign-off)
+     - +0.199 (run20_eco_ant_order_fix sign-off, func, slow; run20_eco_ant_order -2.770)
      - 0 (run20_eco_ant_order -5.725)
      - +0.048
      - 0
-     - 0 (detailed route of each ECO step)
-     - not recorded
-     - not recorded
+     - 0 (sign-off drc on run20_eco_ant_order_fix)
+     - 1.295
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
