@@ -466,6 +466,25 @@ views. ``make check`` runs the arc check on a small model with a
 ``vin_de`` arc to ``core_clk`` (tests/cases/handoff_lib_bad), which must
 fail.
 
+The delivered views of the revision were written on the signed-off
+database: ``make handoff FLOW_VARIANT=run20_eco_ant_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=run20_eco_ant" NUM_CORES=12``, 16:31 to 16:52 UTC on 2026-12-26
+(commit 23da0d1), after the whole sign-off. The arc check passed in all
+three corners with the same arcs as above, and the clock-to-output delays
+equal the first database's to 0.01 ps
+(runs/excerpts/run20_eco_ant_order_fix_handoff_arcs.txt). On the new
+checkout the target first made the seal ring and fill of the signed-off
+database again, since its rule then went by file dates: the new file
+equalled the signed-off one record for record except for the dates in its
+library and structure headers (a comparison of the GDS records), and the
+signed-off file was put back before the views were copied, so
+build/handoff/crombec_top.gds is the file that sign-off checked (SHA-256
+1e639f55c076619a...). ``make gds`` now remakes that file only when the
+content of 6_final.gds or flow/seal_fill.py changes (commit 33e8895); on a
+scratch variant a new date on flow/seal_fill.py left the file alone and a
+changed line in it started the seal ring and fill again.
+
 SPI timing at the pins
 ======================
 
@@ -506,22 +525,14 @@ both databases' figures.
 What was not run
 ================
 
-- The whole sign-off of run20_eco_ant_order_fix, with ``--record`` and
-  ``--release``: of sign-off's checks only the early set above has run on
-  the final database, and lock, design, bench, coverage, mutants, gatesim,
-  size, rtl, crossings, routing, macros, grid, power, ir, drc, lvs, goals
-  and record have not.
-  runs/signoff.csv has no row of the revision.
-- The own checks (utilization, scan-wire, scan-check-routed, scan-sim,
-  capture-sim, xcheck-netlist, mbist-sim, mbist-drop) on the repaired
-  database; on run20_eco_ant_order the first four passed before its
-  sign-off run was stopped.
-- ``make handoff`` on the repaired database, so no view of the revision
-  comes from a signed-off database.
 - ``make slot-order`` in one piece with the column-diode fix (its antenna
   session ran again by hand with the target's command), ``make
   slot-order-repair`` in one piece with its antenna session (the session
   and the report ran by hand with the target's commands), and ``make
   signoff`` in one piece, which now takes v1.2's flow and ECOs (about
   3.5 h), v1.2's sign-off beside the ECO, the repair and the revision's
-  sign-off: about 6 h 40 min by the parts timed here and in run 19.
+  sign-off: about 6 h 40 min by the parts timed here and in run 19. The
+  database signed off is the one that these parts made; no second build
+  of it has been compared with it.
+- v1.2's whole sign-off on run20_eco_ant: only its timing group ran
+  (above); run 16 and its release run stay v1.2's record.

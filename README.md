@@ -50,14 +50,14 @@ own from the functional mode's SDC, as the SDC hand-off resolves it
 (`test_mode` and `mbist_mode` held at 0), without its `set_driving_cell`
 lines, so that no arc carries the board driver's delay; `make handoff`
 fails if any corner's model has an arc from `vin_de` or `vin_vsync` to
-`core_clk`. Written this way on run20_eco_ant_order, the slow, typical and
-fast models have no such arc, only the setup and hold arcs of both pins to
+`core_clk`. v1.4's views were written from run20_eco_ant_order_fix after
+its sign-off (2026-12-26, 16:31 to 16:52 UTC): the slow, typical and fast
+models have no such arc, only the setup and hold arcs of both pins to
 `vin_clk`, and the fast model has the fast corner's delays (clock to
 `vout_rgb[0]` 2.43 ns at 1 pF, against 5.73 ns in the slow model;
-runs/excerpts/run20_eco_ant_order_handoff_arcs.txt). That database is not
-signed off, and no view has been written from a signed-off database of
-v1.4. v1.3's delivered views were written from the flow SDC (commit
-fd3a5eb), the way that gives those arcs.
+runs/excerpts/run20_eco_ant_order_fix_handoff_arcs.txt). The GDS handed
+off is the file that sign-off checked. v1.3's views were written from the
+flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
 2,167 s (36.1 minutes) on a clean clone of commit 2384875 with an empty
