@@ -17,8 +17,8 @@ and the hand-off views of it, and a routed repair of the ECO's new logic
 (run20_eco_ant_order_fix) with part of sign-off on it, all on
 2026-12-26; the whole sign-off of the repaired database followed the same
 day from the same build folder ("Whole sign-off": ``SIGNOFF PASS
-crombec_slot_order``, 30 checks). Thread counts were 12 for the flow and
-the ECOs.
+crombec_slot_order``, 30 checks, and 31 in the release run). Thread
+counts were 12 for the flow and the ECOs.
 
 v1.2 rebuilt
 ============
@@ -413,6 +413,26 @@ MBIST drop (group 1: 1.02% on VSS, 0.89% on VDD at 131.5 mW; group 0:
 0.98%, 0.88%), each with its bad input failing. The DRC decks took 112
 minutes, the longest part; the first deck (extra0) ran alone for its last
 half hour.
+
+Release
+-------
+
+``signoff run signoff/crombec_slot_order.toml --release -D
+base=run20_eco_ant -D variant=run20_eco_ant_order_fix -j 12 --out
+build/signoff/run20_eco_ant_order_fix_release``, started at 16:49 UTC on
+2026-12-26 on commit ad51ead and ended at 17:41, gave the same figures
+and:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crombec_slot_order: 31 passed; not applicable: rebuilt, levels, faults
+
+(runs/excerpts/run20_eco_ant_order_fix_release_summary.txt). Its DRC took
+2,984 s against 6,744 s in the sign-off run. Release v1.4 is the
+slot-order revision on run20_eco_ant_order_fix; v1.2 and v1.3 stay
+tagged. A clean clone of ea38f8b passed ``.ci/run`` with an empty HOME
+beside it (exit code 0, 2,889 s).
 
 Hand-off Liberty
 ================

@@ -21,17 +21,19 @@ runs/ (runs/runs.rst lists them).
 | --- | --- | --- | --- | --- |
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
-| v1.4, slot-order | 23da0d1 (sign-off record) | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 30 passed` (`--record` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
+| v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
 
-v1.4 is the revision that this checkout builds, and the targets below are
-its figures. Its ECO takes v1.3's patches and the slot-order patch onto
+v1.4 is the revision released and the one that this checkout builds, and
+the targets below are its figures. Its ECO takes v1.3's patches and the slot-order patch onto
 v1.2's final database in one step, not onto v1.3's database, and a routed
 repair with sign-off's extraction follows it, since the copied fetch gates
 drive long wires of v1.2's fetch (runs/slot_order.rst). Run 20
 (2026-12-26) rebuilt v1.2 (run20_eco_ant, every figure as in runs 16, 17
 and 19), ran the ECO and the repair, and signed off the repaired database,
 run20_eco_ant_order_fix: `SIGNOFF PASS crombec_slot_order`, 30 checks, with
-every own check passing (runs/excerpts/run20_eco_ant_order_fix_signoff_summary.txt).
+every own check passing (runs/excerpts/run20_eco_ant_order_fix_signoff_summary.txt),
+and the release run on it gave 31, record 17 of 17
+(runs/excerpts/run20_eco_ant_order_fix_release_summary.txt).
 `make signoff` has not run in one piece with the slot-order and repair
 steps; by the parts timed it takes about 6 h 40 min. The slot_order bench
 run fails at eight slots without the patch and passes at six, seven and
@@ -60,9 +62,9 @@ off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,167 s (36.1 minutes) on a clean clone of commit 2384875 with an empty
-HOME; the commit after it adds the revision's layout picture and text of
-the run record and this README only.
+2,889 s (48.2 minutes) on a clean clone of commit ea38f8b with an empty
+HOME, beside the release run; the commits after it change the README, the
+run record and its excerpts only.
 
 ## Test command
 
