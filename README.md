@@ -24,7 +24,10 @@ runs/ (runs/runs.rst lists them).
 | v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
 
 v1.4 is the revision released and the one that this checkout builds, and
-the targets below are its figures. Its ECO takes v1.3's patches and the slot-order patch onto
+the targets below are its figures: "run20_eco_ant_order_fix sign-off" and
+the make targets named there are `make signoff-checks` on commit 43e4431
+(2026-12-26, 14:38 to 16:31 UTC), whose figures the release run on ad51ead
+repeated. Its ECO takes v1.3's patches and the slot-order patch onto
 v1.2's final database in one step, not onto v1.3's database, and a routed
 repair with sign-off's extraction follows it, since the copied fetch gates
 drive long wires of v1.2's fetch (runs/slot_order.rst). Run 20
