@@ -65,9 +65,10 @@ off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,889 s (48.2 minutes) on a clean clone of commit ea38f8b with an empty
-HOME, beside the release run; the commits after it change the README, the
-run record and its excerpts only.
+2,044 s (34.1 minutes) on a clean clone of commit ac6a95a with an empty
+HOME, alone on the machine; the commit after it changes this paragraph
+only. Earlier, a clean clone of ea38f8b passed in 2,889 s beside the
+release run.
 
 ## Test command
 
