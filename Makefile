@@ -1,6 +1,8 @@
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME ?= $(CURDIR)/build/flow
+# Python with the klayout module, for the pad ring checks and pictures
+PYTHON_EXE ?= python3
 
 ORFS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(FLOW_VARIANT)
 ORFS_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(FLOW_VARIANT)
@@ -126,6 +128,48 @@ eco-antenna:
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ANTENNA_VARIANT)
 
+# PAD SPACING ECO
+
+# The last antenna ECO's database with a 1 um I/O filler on each side of
+# every sg13g2_IOPadIOVdd that abutted a pad (flow/pad_spacing.py): the
+# kit's IOVdd pad breaks Cnt.b and TV2.b against its neighbours, which
+# sign-off's drc does not read inside pads (make pad-drc does). Only I/O
+# supply pads, their bond pads and I/O fillers change, on a variant of its
+# own; the finish, GDS and seal ring and fill follow.
+PAD_BASE ?= $(FLOW_VARIANT)_eco_ant
+PAD_VARIANT ?= $(PAD_BASE)_pad
+PAD_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(PAD_BASE)
+PAD_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(PAD_VARIANT)
+PAD_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(PAD_VARIANT)
+PAD_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/crombec/$(PAD_VARIANT)
+
+.PHONY: pad-space
+pad-space:
+	rm -rf $(PAD_RESULTS) $(PAD_REPORTS) $(PAD_LOGS)
+	mkdir -p $(PAD_RESULTS) $(PAD_LOGS) $(PAD_REPORTS)
+	cp $(PAD_SOURCE)/6_1_fill.odb $(PAD_RESULTS)/6_0_pad_in.odb
+	cp $(PAD_SOURCE)/6_1_fill.sdc $(PAD_RESULTS)/6_1_fill.sdc
+	cp $(PAD_SOURCE)/1_2_yosys.v $(PAD_SOURCE)/1_synth.sdc $(PAD_RESULTS)/
+	cp $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(PAD_BASE)/scan_chains.rpt $(PAD_REPORTS)/
+	PAD_IN=$(PAD_RESULTS)/6_0_pad_in.odb PAD_OUT=$(PAD_RESULTS)/6_1_fill.odb \
+		openroad -python -exit flow/pad_spacing.py > $(PAD_LOGS)/6_0_pad_spacing.log 2>&1 \
+		|| { grep "^pad spacing" $(PAD_LOGS)/6_0_pad_spacing.log; tail -5 $(PAD_LOGS)/6_0_pad_spacing.log; exit 1; }
+	grep "^pad spacing" $(PAD_LOGS)/6_0_pad_spacing.log
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(PAD_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(PAD_VARIANT)
+
+# The kit's ihp-sg13g2.drc and run_drc.py (with the extra rules of
+# sg13g2_maximal.drc) on the pad ring cut out of the chip's GDS
+# (flow/pad_drc.py); check-pad-pairs shows it failing on abutting pads.
+PAD_DRC_JOBS ?= 4
+
+.PHONY: pad-drc
+pad-drc:
+	$(PYTHON_EXE) flow/pad_drc.py $(CHIP_GDS) --top crombec_top --out $(ORFS_REPORTS)/pad_drc \
+		--jobs $(PAD_DRC_JOBS) > $(ORFS_LOGS)/pad_drc.log 2>&1; status=$$?; \
+		grep "^pad drc" $(ORFS_LOGS)/pad_drc.log; exit $$status
+
 # HAND-OFF VIEWS
 
 # GDS with seal ring and fill, netlist, SPEF and Liberty per corner, SDC per
@@ -211,8 +255,8 @@ mbist-drop:
 # SIGN-OFF RUN
 
 # make signoff builds release v1.2's chip to GDS from this checkout, applies
-# the ECO and then the last antenna and load ECO on the routed database.
-# Then v1.2's sign-off with --record and the project's own checks on the last
+# the ECO, the last antenna and load ECO and then the pad spacing ECO on the
+# routed database. Then v1.2's sign-off with --record and the project's own checks on the last
 # ECO's database run beside the slot-order revision's ECO on that database;
 # once both have ended, the revision's routed repair (slot-order-repair, with
 # its own extraction, alone so that the two never share the memory) and then
@@ -227,14 +271,15 @@ mbist-drop:
 SIGNOFF_CORES ?= 11
 BASE_SIGNOFF_CORES = 8
 SLOT_SIGNOFF_CORES = 11
-SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant
-OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop
+SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant_pad
+OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc
 
 .PHONY: signoff signoff-checks scan-check-routed xcheck-netlist
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts route final gds
 	$(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
-	$(MAKE) --no-print-directory eco-antenna ANTENNA_BASE=$(FLOW_VARIANT)_eco ANTENNA_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory eco-antenna ANTENNA_BASE=$(FLOW_VARIANT)_eco ANTENNA_VARIANT=$(FLOW_VARIANT)_eco_ant
+	$(MAKE) --no-print-directory pad-space PAD_BASE=$(FLOW_VARIANT)_eco_ant PAD_VARIANT=$(SIGNOFF_VARIANT)
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) SIGNOFF_CORES=$(BASE_SIGNOFF_CORES) \
@@ -334,9 +379,9 @@ orfs-%:
 
 SIGNOFF_CONFIG = signoff/crombec.toml
 
-.PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck check-handoff
+.PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck check-handoff check-pad-pairs
 
-check: check-model check-bench check-slot-order check-place check-early check-floorplan check-scan xcheck check-handoff
+check: check-model check-bench check-slot-order check-place check-early check-floorplan check-scan xcheck check-handoff check-pad-pairs
 
 check-model:
 	python3 model/test_model.py
@@ -373,6 +418,25 @@ check-handoff:
 		--clock core_clk > build/handoff_arcs_bad.log 2>&1; \
 		status=$$?; grep "FAIL, vin_de has 1 arcs related to core_clk" build/handoff_arcs_bad.log && test $$status -ne 0
 
+
+# The pad ring check on rows of the kit's I/O cells (tests/cases/pad_rows.txt):
+# the chip's east runs with their pads abutting must fail with Cnt.b and
+# TV2.b, and the same runs with the pad spacing ECO's 1 um fillers must pass.
+PAD_ROWS_DIR = build/pad_rows
+
+.PHONY: check-pad-pairs
+check-pad-pairs:
+	rm -rf $(PAD_ROWS_DIR)
+	mkdir -p $(PAD_ROWS_DIR)
+	$(PYTHON_EXE) flow/pad_rows.py tests/cases/pad_rows.txt $(PAD_ROWS_DIR) > $(PAD_ROWS_DIR)/rows.txt
+	while read name expect gds; do \
+		if [ "$$expect" = "-" ]; then \
+			$(PYTHON_EXE) flow/pad_drc.py $$gds --out $(PAD_ROWS_DIR)/$$name --jobs $(PAD_DRC_JOBS) || exit 1; \
+		else \
+			$(PYTHON_EXE) flow/pad_drc.py $$gds --out $(PAD_ROWS_DIR)/$$name --jobs $(PAD_DRC_JOBS) \
+				--expect-fail $$expect || exit 1; \
+		fi; \
+	done < $(PAD_ROWS_DIR)/rows.txt
 
 # SLOT RECOVERY ECO (revision v1.3)
 
@@ -512,7 +576,7 @@ check-slot-order: slot-order-sources slot-eco-sources
 # it, a trial on run20's final database had one proof still running after
 # eight minutes; the sign-off's equivalence check compares the whole
 # database with the new netlist.
-SLOT_ORDER_BASE ?= $(FLOW_VARIANT)_eco_ant
+SLOT_ORDER_BASE ?= $(FLOW_VARIANT)_eco_ant_pad
 SLOT_ORDER_VARIANT ?= $(SLOT_ORDER_BASE)_order
 SLOT_ORDER_SCOPE = ^u_core/(g_stage\[[0-9]\]\.u_slot/|u_fetch/(slot|state)\[)
 SLOT_ORDER_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(SLOT_ORDER_VARIANT)

@@ -24,6 +24,21 @@ pad order per edge are in doc/plan.rst. The north edge holds 14 pads and sets
 no limit; the west and east edges (26 and 28 pads, 2.3 mm of pads) are
 shorter than the core's height, so the die's height comes from the core.
 
+The video pads stand side by side at the height of the centre band. The
+kit's ``sg13g2_IOPadIOVdd`` breaks the kit's contact spacing (Cnt.b) along
+one edge against any pad and its TopVia2 spacing (TV2.b) along the other
+against ``sg13g2_IOPadVdd`` (``make check-pad-pairs``, on rows of the kit's
+cells), so each IOVdd pad has a 1 um I/O filler (``sg13g2_Filler200``) on
+every side where a pad stands. The flow places the pads abutting and the
+pad spacing ECO on the routed database (``make pad-space``,
+flow/pad_spacing.py) opens the gaps: it moves the I/O supply pads of the
+east and west runs outward by 1 or 2 um with their bond pads, and fills the
+gaps. On the west edge the top IOVDD pad moves up 1 um; on the east edge
+the bottom IOVDD and IOVSS pads move down 1 and 2 um and the top ones up 1
+and 2 um. Signal pads and the core's supply pads stay where flow/pad_ring.tcl
+puts them, and the core ring's straps are not moved: each lands on the
+moved pad's vdd or vss bus, which runs through every I/O cell.
+
 Core width
 ==========
 

@@ -12,7 +12,9 @@ The tables give each edge in pad order, west and east from south to north,
 north and south from west to east, as flow/pad_ring.tcl places them and
 rtl/crombec_top.v instantiates them. The centre is the pad cell's centre
 along its edge, measured from the die's south-west corner in run 12's routed
-database (6_final.odb). Pad cells are 80 um wide and 180 um deep
+database (6_final.odb), with the 1 or 2 um by which the pad spacing ECO
+moves the I/O supply pads at the ends of the west and east runs
+(doc/floorplan.rst, "Pad ring"). Pad cells are 80 um wide and 180 um deep
 (doc/floorplan.rst). The signal pad of port ``p`` is instance ``u_pad_p``,
 with the bit index after an underscore for a bus (``u_pad_vin_rgb_0``).
 
@@ -295,7 +297,7 @@ West
      - same
      - same
    * - 26
-     - 2506
+     - 2507
      - IOVDD
      - ``IOPadIOVdd``
      - supply
@@ -322,7 +324,7 @@ East
      - capture
      - mbist
    * - 1
-     - 426
+     - 424
      - IOVSS
      - ``IOPadIOVss``
      - supply
@@ -332,7 +334,7 @@ East
      - same
      - same
    * - 2
-     - 506
+     - 505
      - IOVDD
      - ``IOPadIOVdd``
      - supply
@@ -582,7 +584,7 @@ East
      - same
      - same
    * - 27
-     - 2506
+     - 2507
      - IOVDD
      - ``IOPadIOVdd``
      - supply
@@ -592,7 +594,7 @@ East
      - same
      - same
    * - 28
-     - 2586
+     - 2588
      - IOVSS
      - ``IOPadIOVss``
      - supply

@@ -109,7 +109,9 @@ make_io_sites \
 
 # The video pads stand side by side at the height of the centre band, so
 # that the video path runs straight across it from west to east. North and
-# south pads are spread along their edges.
+# south pads are spread along their edges. The kit's IOVdd pad may not abut
+# another pad: the pad spacing ECO (flow/pad_spacing.py) parts it from its
+# neighbours on the routed database.
 source [file join [file dirname $::env(DESIGN_CONFIG)] floorplan.tcl]
 set centre_mid [expr { $::floorplan(core_y) \
   + ($::floorplan(centre_y) + $::floorplan(north_inner_y)) / 2.0 }]

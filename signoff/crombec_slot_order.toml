@@ -6,10 +6,11 @@ patience = 6
 # capture; in func and mbist the SDC times them as asynchronous.
 related_clocks = [["core_clk", "vin_clk"]]
 
-# base: v1.2's final database; variant: the ECO's database built on it
+# base: v1.2's final database after the pad spacing ECO; variant: the ECO's
+# database built on it
 [vars]
-base = "base_eco_ant"
-variant = "base_eco_ant_order"
+base = "base_eco_ant_pad"
+variant = "base_eco_ant_pad_order"
 
 [files]
 # the patched RTL resynthesised with v1.2's synthesis settings
