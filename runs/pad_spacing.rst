@@ -1,0 +1,124 @@
+=====================================================
+Run 21: pad spacing (v1.2 and v1.4 with parted pads)
+=====================================================
+
+The kit's ``sg13g2_IOPadIOVdd`` breaks two of the kit's rules where it abuts
+another pad, and flow/pad_ring.tcl sets the video pads of the west and east
+edges side by side. Sign-off's drc takes the kit's pads as black boxes and
+reads no cut layer inside them, so these faults pass it. This record covers
+the check that finds them (``make pad-drc``, ``make check-pad-pairs``), the
+ECO on the routed database that removes them (``make pad-space``), and run
+21, which rebuilt v1.2 from an empty build folder on 2026-12-27 with the
+Makefile's thread counts (``NUM_CORES`` 8) and applied the ECO. Run 21's
+variants are named after the Makefile's default ``FLOW_VARIANT``, ``base``.
+
+The faults
+==========
+
+On rows of the kit's I/O cells, each cell at its LEF width
+(tests/cases/pad_rows.txt, built by flow/pad_rows.py), the kit's
+run_drc.py found, in the pairs tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - left cell, right cell (unrotated, abutting)
+     - markers
+   * - ``IOPadIOVdd``, ``IOPadVss`` / ``IOPadIOVss`` / ``IOPadIn``
+     - Cnt.b (contact space 0.18 um), 41 a pair
+   * - ``IOPadVdd``, ``IOPadIOVdd``
+     - TV2.b (TopVia2 space 1.06 um), 22
+   * - ``IOPadIOVss``, ``IOPadIOVdd``; ``IOPadIOVss``, ``IOPadVss``;
+       ``IOPadVss``, ``IOPadVdd``; ``IOPadVss``, ``IOPadIn``;
+       ``IOPadIn``, ``IOPadOut4mA``; ``IOPadOut4mA``, ``IOPadVdd``;
+       ``IOPadVdd``, ``IOPadIn``; ``IOPadIn``, ``IOPadIOVss``;
+       ``IOPadIOVss``, ``IOPadIn``; ``IOPadIn``, ``IOPadIOVdd``
+     - none
+   * - every cell above alone between ``sg13g2_Filler2000`` cells, or with
+       ``sg13g2_Filler200`` between each pair
+     - none (density rules aside, which a lone row cannot meet)
+
+In the chip the west (``MXR90``) and east (``R90``) pads have the cell's
++x edge to the north, so a pad's south neighbour is its left cell. On run
+21's floorplan the pad ring alone, streamed by the flow's own GDS step
+from the floorplan database with the core's cells taken out, gave Cnt.b
+at y = 546 um (east ``IOVDD`` against ``VSS``) and y = 2546 um (east
+``IOVDD`` against ``IOVSS``) and TV2.b at y = 2466 um (``VDD`` against
+``IOVDD`` on the west and east edges): 82 and 44 markers in run_drc.py,
+123 and 88 in ihp-sg13g2.drc, the places that the fault report gave.
+
+The check
+=========
+
+flow/pad_drc.py cuts the pad ring out of a GDS: every instance and every
+shape of the top cell that touches an I/O cell (pad, I/O filler, corner or
+bond pad), copied whole and never clipped, so that no window edge cuts a
+shape. It runs the kit's ihp-sg13g2.drc (its main tables) and the kit's
+run_drc.py (every table and the extra rules of sg13g2_maximal.drc) on the
+cut, in the decks' deep mode, with ``--no_density``: density is judged by
+sign-off on the whole chip. Any marker fails it, except the kit's
+recommended bond pad rules at a bond pad, which it prints and does not
+count:
+
+- Pad.kR, TopVia2 under the pad opening: the platform's ``bondpad_70x70``
+  alone breaks it (144 markers on one bond pad by itself, in flat mode; 576
+  in the ring's deep report, four times that count, where the bond pads
+  stand in four orientations);
+- Pad.fR_M2 to Pad.fR_TM2, 7 um of exit metal, and Pad.d1R, 11.2 um from
+  the opening to Activ: the bond pad against the I/O cell that it abuts,
+  as the flow's ``place_bondpad`` sets them. Sign-off notes Pad.fR the same
+  way and does not count it.
+
+A deck that does not finish, prints an error or writes no report fails the
+check. ``make check-pad-pairs`` (part of ``make check``) builds the two rows
+of tests/cases/pad_rows.txt, the chip's two east runs abutting and with the
+ECO's gaps, and requires the first to fail with Cnt.b and TV2.b and the
+second to pass. Seen on 2026-12-27 on commit fb64c5a: the abutting row
+failed with Cnt.b (123 markers in each deck) and TV2.b (44 in each), the
+spaced row passed, in 3 min 7 s at 4 jobs.
+
+The ECO
+=======
+
+flow/pad_spacing.py reads the last antenna ECO's routed database and gives
+every ``sg13g2_IOPadIOVdd`` that abuts a pad a 1 um gap on that side. It
+makes each gap by moving I/O supply pads (IOVdd, IOVss) outward with their
+bond pads, never a signal pad or a core supply pad, and stops with an error
+where that cannot be done or where a moved pad would overlap a pad or a
+corner. I/O fillers under the moved pads are removed and every empty gap
+of the ring is filled again, largest filler first, with each new filler's
+four supply pins on the nets of the fillers beside it. The core ring's
+straps are not moved: each lands on the moved pad's vdd or vss bus, which
+runs through every I/O cell and filler. On the floorplan of run 21 the
+ECO moved five pads (west ``IOVDD`` +1 um; east ``IOVSS`` and ``IOVDD`` at
+the south end -2 and -1 um, at the north end +2 and +1 um) with their bond
+pads, removed 4 I/O fillers and added 17, and the pad ring streamed again
+had no Cnt.b or TV2.b marker.
+
+The check on the floorplan's pad ring
+-------------------------------------
+
+``flow/pad_drc.py`` at 6 jobs on run 21's floorplan ring, streamed as
+above (the pads, fillers, corners, bond pads and the core ring's straps,
+no cells, no fill), before and after flow/pad_spacing.py:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring
+     - counted markers (ihp-sg13g2.drc, run_drc.py)
+     - noted at bond pads (run_drc.py)
+     - verdict, time
+   * - as placed
+     - Cnt.b 123, 82; TV2.b 88, 44
+     - Pad.kR 576, Pad.d1R 64, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74
+       each, Pad.fR_TM2 101
+     - FAIL, 9 min 3 s
+   * - after the ECO
+     - none
+     - Pad.kR 576, Pad.d1R 82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74
+       each, Pad.fR_TM2 106
+     - PASS, 8 min 17 s
+
+The markers that the ECO adds (18 Pad.d1R, 5 Pad.fR_TM2) lie at the five
+moved bond pads, beside the new gaps; both rules are recommended ones.
