@@ -84,17 +84,27 @@ to a copy under build/eco/slot_order, the revision's model tests, the slot
 unit bench (which must fail on v1.2's slot), the slot_order bench run at
 six, seven and eight slots (eco/slot_order/order_bench.sh, which must fail
 at eight slots on v1.3's RTL) and the lock, design and bench checks of
-signoff/crombec_slot_order.toml.
+signoff/crombec_slot_order.toml; and the pad ring check (flow/pad_drc.py)
+on two rows of the kit's I/O cells built from tests/cases/pad_rows.txt,
+the chip's east runs with their pads abutting, which must fail with Cnt.b
+and TV2.b, and with the pad spacing ECO's 1 um fillers, which must pass
+(`check-pad-pairs`).
 
 `make signoff` builds v1.2 from this checkout (`synth floorplan place cts
-route final gds`, `eco`, `eco-antenna`), then runs v1.2's sign-off with
+route final gds`, `eco`, `eco-antenna`, and the pad spacing ECO
+`pad-space`, into BASE_eco_ant_pad), then runs v1.2's sign-off with
 `--record` and its own checks beside the slot-order ECO (`slot-order`),
 then the routed repair of the ECO (`slot-order-repair`, alone), and then
 the repaired database's sign-off and own checks; it fails when either
 sign-off fails. The own checks are `utilization scan-wire scan-check-routed
-scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop`. Other targets:
+scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc`; `pad-drc`
+runs the kit's ihp-sg13g2.drc and run_drc.py (with the extra rules of
+sg13g2_maximal.drc) on the pad ring cut out of the chip's GDS, which
+sign-off's drc cannot judge inside the kit's pads (runs/pad_spacing.rst).
+Other targets:
 `route-trial`, `spi-timing`, `slot-order SLOT_ORDER_BASE=BASE` (into
-`BASE_order`, where BASE is v1.2's final variant, such as run20_eco_ant),
+`BASE_order`, where BASE is v1.2's final variant after the pad spacing
+ECO, such as base_eco_ant_pad), `pad-space PAD_BASE=V` (into `V_pad`),
 `slot-order-repair` (into `BASE_order_fix`, with `ORDER_SPEF_DIR` naming
 an extraction of `BASE_order` that sign-off has made, or none),
 `slot-order-frozen` and `slot-order-picture` (of `BASE_order_fix`) with
