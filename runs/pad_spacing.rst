@@ -122,3 +122,22 @@ no cells, no fill), before and after flow/pad_spacing.py:
 
 The markers that the ECO adds (18 Pad.d1R, 5 Pad.fR_TM2) lie at the five
 moved bond pads, beside the new gaps; both rules are recommended ones.
+
+The check on the chip's GDS
+---------------------------
+
+``make pad-drc PAD_DRC_JOBS=4`` on the filled GDS of run 21's flow
+(variant ``base``, v1.2's flow before its ECOs, whose pad ring the ECOs
+do not touch; 198 MB), 18:10 to 18:18 UTC on commit 13a9382, beside the
+ECO: the cut held 551 instances and 1,132 shapes touching 290 I/O cells;
+Cnt.b 123 (ihp-sg13g2.drc) and 82 (run_drc.py) markers, first at
+(1923.620, 2546.003) um, TV2.b 88 and 44, first at (1993.250, 2466.000) um,
+and the same noted bond pad markers as the floorplan ring: FAIL, in
+8 min 29 s with 4.2 GB at most.
+
+``make pad-space PAD_BASE=base PAD_VARIANT=base_padtest NUM_CORES=4``, a
+trial of the target on that database (14 min 5 s with the report, GDS,
+seal ring and fill), moved the same five pads, removed 4 I/O fillers and
+added 17; ``make pad-drc FLOW_VARIANT=base_padtest`` then found no counted
+marker (PASS, 18:44 to 18:53 UTC). base_padtest is a trial of the target
+only: it carries the flow's database before v1.2's ECOs.
