@@ -45,7 +45,7 @@ from the floorplan database with the core's cells taken out, gave Cnt.b
 at y = 546 um (east ``IOVDD`` against ``VSS``) and y = 2546 um (east
 ``IOVDD`` against ``IOVSS``) and TV2.b at y = 2466 um (``VDD`` against
 ``IOVDD`` on the west and east edges): 82 and 44 markers in run_drc.py,
-123 and 88 in ihp-sg13g2.drc, the places that the fault report gave.
+123 and 88 in ihp-sg13g2.drc.
 
 The check
 =========
