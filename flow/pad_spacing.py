@@ -198,6 +198,8 @@ for edge, cells in rows.items():
         if net is None or net.getName() != expected:
             fail(f"{template.getName()} pin {iterm.getMTerm().getName()} is on "
                  f"{net.getName() if net else 'no net'}, not {expected}")
+        if not iterm.isSpecial():
+            fail(f"{template.getName()} pin {iterm.getMTerm().getName()} is not special")
     keep = []
     for f in fillers:
         lo, hi = span(f, edge)
@@ -236,6 +238,10 @@ for edge, cells in rows.items():
                     if net is None:
                         fail(f"no net {net_name}")
                     iterm.connect(net)
+                    # supply pins of the pad ring are special, as the
+                    # fillers' that the pad ring placed: the DEF then lists
+                    # the new pins with the special nets only
+                    iterm.setSpecial()
                 added += 1
                 at += width
                 free -= width
