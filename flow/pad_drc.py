@@ -19,7 +19,7 @@
 # Density rules are not run (--no_density): a ring has no meaning for them,
 # and sign-off's drc judges density on the whole chip. Every other marker
 # fails the check, except markers of the kit's recommended bond pad rules
-# inside a bond pad cell or within 15 um of a bond pad: Pad.kR (TopVia2 under the pad opening, broken
+# inside a bond pad cell or centred on a bond pad or an I/O cell: Pad.kR (TopVia2 under the pad opening, broken
 # by bondpad_70x70 alone), Pad.fR_* (7 um of exit metal) and Pad.d1R (11.2 um
 # from the opening to Activ), which the bond pad breaks against the I/O
 # cell it abuts. Their counts are printed on every run; sign-off notes
@@ -44,7 +44,6 @@ DRC_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
 IO_CELL = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+)$")
 BOND_CELL = re.compile(r"^bondpad_\w+$")
 RECOMMENDED_BOND = re.compile(r"^Pad\.(kR|d1R|fR(_\w+)?)$")
-BOND_REACH_UM = 15.0
 
 
 def fail(message):
@@ -65,13 +64,12 @@ def cut_ring(gds, top_name, out_gds):
             fail(f"{gds} has {len(tops)} top cells; name one with --top")
         top = tops[0]
     io_boxes = []
-    bond_boxes = []
+    kit_boxes = []
     for inst in top.each_inst():
         name = inst.cell.name
         if IO_CELL.match(name):
             io_boxes.append(inst.bbox())
-            if BOND_CELL.match(name):
-                bond_boxes.append(inst.dbbox())
+            kit_boxes.append(inst.dbbox())
     if not io_boxes:
         fail(f"{gds}: no I/O cell in {top.name}")
     kept = {}
@@ -106,7 +104,7 @@ def cut_ring(gds, top_name, out_gds):
         frame += box.to_dtype(layout.dbu)
     print(f"pad drc: cut {len(kept)} instances and {sum(s.size() for s in shapes.values())} "
           f"shapes of {top.name} touching {len(io_boxes)} I/O cells, within {frame}")
-    return top.name, bond_boxes
+    return top.name, kit_boxes
 
 
 def run(command, log, done_pattern):
@@ -146,15 +144,15 @@ def markers(report):
     return found
 
 
-def near_bond(cell_name, box, bond_boxes, top):
+def in_kit_cell(cell_name, box, kit_boxes, top):
+    """A marker inside a bond pad cell, or whose centre lies on a bond pad or
+    an I/O cell, is the kit's cells' own; one between cells is not."""
     if BOND_CELL.match(cell_name):
         return True
     if cell_name != top:
         return False
-    for bond in bond_boxes:
-        if bond.enlarged(BOND_REACH_UM, BOND_REACH_UM).contains(box.center()):
-            return True
-    return False
+    centre = box.center()
+    return any(kit.contains(centre) for kit in kit_boxes)
 
 
 def main():
@@ -177,7 +175,7 @@ def main():
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
     cut = os.path.join(args.out, "pad_ring.gds")
-    top, bond_boxes = cut_ring(args.gds, args.top, cut)
+    top, kit_boxes = cut_ring(args.gds, args.top, cut)
 
     python = os.environ.get("PYTHON_EXE", sys.executable)
     main_report = os.path.join(args.out, "main.lyrdb")
@@ -203,7 +201,7 @@ def main():
     for deck, report in (("main", main_report), ("maximal", full[0])):
         for rule, boxes in markers(report).items():
             for cell_name, box in boxes:
-                if RECOMMENDED_BOND.match(rule) and near_bond(cell_name, box, bond_boxes, top):
+                if RECOMMENDED_BOND.match(rule) and in_kit_cell(cell_name, box, kit_boxes, top):
                     noted.setdefault(rule, {}).setdefault(deck, []).append((cell_name, box))
                 else:
                     counted.setdefault(rule, {}).setdefault(deck, []).append((cell_name, box))
@@ -213,7 +211,7 @@ def main():
 
     for rule in sorted(noted):
         print(f"pad drc: noted {rule}: {per_deck(noted[rule])} markers at bond pads "
-              "(recommended rule, not counted)")
+              "(recommended rule, inside the kit's cells, not counted)")
     for rule in sorted(counted):
         cell_name, first = next(iter(counted[rule].values()))[0]
         where = "" if cell_name == top else f" in cell {cell_name}"

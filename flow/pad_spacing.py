@@ -173,8 +173,32 @@ for name, (edge, s) in sorted(moves.items()):
     bond = block.findInst(f"IO_BOND_{name}")
     if bond is None:
         fail(f"{name} has no bond pad IO_BOND_{name}")
+    bond_box = bond.getBBox()
+    bond_before = (bond_box.xMin(), bond_box.yMin(), bond_box.xMax(), bond_box.yMax())
     move(bond, edge, s)
     moved_bond += 1
+    # The supply port's pin shape on the bond pad moves with it, or its
+    # TopMetal2 would stand 1 or 2 um out of the bond pad (Pad.fR_TM2).
+    dx, dy = (0, s) if edge in ("west", "east") else (s, 0)
+    pins = 0
+    for net_name in PIN_NETS.values():
+        net = block.findNet(net_name)
+        for bterm in net.getBTerms():
+            for bpin in list(bterm.getBPins()):
+                boxes = [(b.getTechLayer(), b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in bpin.getBoxes()]
+                if not boxes or not all(bond_before[0] <= x1 and bond_before[1] <= y1 and
+                                        x2 <= bond_before[2] and y2 <= bond_before[3]
+                                        for _, x1, y1, x2, y2 in boxes):
+                    continue
+                status = bpin.getPlacementStatus()
+                new_pin = odb.dbBPin_create(bterm)
+                for layer, x1, y1, x2, y2 in boxes:
+                    odb.dbBox_create(new_pin, layer, x1 + dx, y1 + dy, x2 + dx, y2 + dy)
+                new_pin.setPlacementStatus(status)
+                odb.dbBPin_destroy(bpin)
+                pins += 1
+    if pins != 1:
+        fail(f"{name}'s bond pad carries {pins} supply port pins, not 1")
     print(f"pad spacing: moved {name} ({pad.getMaster().getName()}, {edge}) by {s / dbu:+.0f} um with its bond pad")
 
 # Fillers under the moved pads go; every empty gap is filled again.
