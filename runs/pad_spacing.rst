@@ -56,9 +56,10 @@ bond pad), copied whole and never clipped, so that no window edge cuts a
 shape. It runs the kit's ihp-sg13g2.drc (its main tables) and the kit's
 run_drc.py (every table and the extra rules of sg13g2_maximal.drc) on the
 cut, in the decks' deep mode, with ``--no_density``: density is judged by
-sign-off on the whole chip. Any marker fails it, except the kit's
-recommended bond pad rules at a bond pad, which it prints and does not
-count:
+sign-off on the whole chip. Any marker fails it, except markers of the
+kit's recommended bond pad rules inside a bond pad cell or centred on a
+bond pad or an I/O cell (inside the kit's cells, where sign-off also notes
+them), which it prints and does not count:
 
 - Pad.kR, TopVia2 under the pad opening: the platform's ``bondpad_70x70``
   alone breaks it (144 markers on one bond pad by itself, in flat mode; 576
@@ -120,8 +121,12 @@ no cells, no fill), before and after flow/pad_spacing.py:
        each, Pad.fR_TM2 106
      - PASS, 8 min 17 s
 
-The markers that the ECO adds (18 Pad.d1R, 5 Pad.fR_TM2) lie at the five
-moved bond pads, beside the new gaps; both rules are recommended ones.
+The markers that the ECO adds on the floorplan ring (18 Pad.d1R, 5
+Pad.fR_TM2) lie at the five moved bond pads. The 5 Pad.fR_TM2 markers are
+the supply ports' pin boxes, which that version of the ECO left at the
+bond pads' old places (see "Sign-off"); this table was made with the
+check's earlier waiver, within 15 um of a bond pad, under which they were
+noted.
 
 The check on the chip's GDS
 ---------------------------
@@ -141,3 +146,59 @@ seal ring and fill), moved the same five pads, removed 4 I/O fillers and
 added 17; ``make pad-drc FLOW_VARIANT=base_padtest`` then found no counted
 marker (PASS, 18:44 to 18:53 UTC). base_padtest is a trial of the target
 only: it carries the flow's database before v1.2's ECOs.
+
+Run 21: v1.2 rebuilt and the ECO
+================================
+
+- ``make synth floorplan place cts route final gds`` (``FLOW_VARIANT``
+  base, ``NUM_CORES`` 8) from 15:58 to 18:05 UTC on 2026-12-27 from a new
+  checkout of eb031fe, with an empty build folder; the floorplan stage ran
+  at 15:59, before flow/pad_ring.tcl's comment was edited. Beside it ran
+  the pad row and ring trials above and ``.ci/run``.
+- ``make eco ECO_BASE=base ECO_VARIANT=base_eco`` from 18:05 to 19:19
+  (four rounds of antenna repair; ``eco end: setup WNS 1.089 ns, hold WNS
+  -0.401 ns``).
+- ``make eco-antenna ANTENNA_BASE=base_eco ANTENNA_VARIANT=base_eco_ant``
+  from 19:19 to 19:45 (one round, two column diodes, one driver resized).
+- The first 16 hex digits of the SHA-256 of base's 6_final.def and
+  6_final.v are 75edf48366b9b863 and 1ddcc55679c2f501, and of
+  base_eco_ant's 00596ecf1d1ac6db and 0a4520e8244f60f9: those of run 20's
+  run20 and run20_eco_ant (runs/slot_order.rst, "v1.2 rebuilt"), which ran
+  with 12 threads. Run 21 rebuilt v1.2's final database byte for byte.
+- ``make pad-space PAD_BASE=base_eco_ant PAD_VARIANT=base_eco_ant_pad``
+  (``NUM_CORES`` 8) on the pad_spacing.py of commit e11141e, 21:12 to about
+  21:27 UTC: five pads and five bond pads moved with the supply ports' pin
+  boxes on those bond pads, 4 I/O fillers removed, 17 added. Against
+  base_eco_ant's 6_final.def, base_eco_ant_pad's differs only in the lines
+  of the moved pads and bond pads, the removed and added I/O fillers, the
+  component count (227,896 to 227,909) and the places of the five moved
+  pin boxes (60 pins and 66,904 nets in both); 6_final.v is the same file.
+  Every supply pin box that lies on a bond pad coincides with it, as in
+  base_eco_ant.
+
+Sign-off
+========
+
+v1.2's sign-off on base_eco_ant_pad as the ECO of commit a9ffe10 built it
+(``make signoff-checks FLOW_VARIANT=base_eco_ant_pad SIGNOFF_CORES=11``,
+that is ``signoff run signoff/crombec.toml -D variant=base_eco_ant_pad -j
+11 --record``, about 20:08 to 21:09 UTC, alone on the machine with its own
+checks; runs/excerpts/base_eco_ant_pad_signoff_summary.txt): ``SIGNOFF
+FAIL crombec``, 28 passed, failed: drc. drc failed on 5 Pad.fR_TM2 markers
+in crombec_top, at (2052.00, 2468.00), (2052.00, 2548.50), (105.00,
+2468.00) um and two more, one beside each moved bond pad; 892 Pad.fR
+markers where a bond pad meets its I/O cell were noted and not counted.
+Every other check passed, with v1.2's figures (setup +0.19952, hold
++0.044876 ns, 110.48 mW, 58,610 synthesised cells; runs/signoff.csv
+unchanged by ``--record``), and so did every own check, pad-drc among them
+(runs/excerpts/base_eco_ant_pad_pad_drc.txt).
+
+The 5 markers are the supply ports' pin boxes on TopMetal2: the flow's
+``place_bondpad`` gives each supply port a pin box on its bond pad, and
+that version of the ECO moved the bond pad but left the box, which then
+stood 1 or 2 um out of it. flow/pad_spacing.py now moves each such box with
+its bond pad (on base_eco_ant's database, every supply pin box on a bond
+pad then coincides with its bond pad, as before the ECO), and pad-drc now
+counts these markers, which it had noted under a waiver of 15 um round a
+bond pad; on that sign-off's saved reports it counts the same 5 markers
+at the same places.

@@ -275,6 +275,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc on run20_eco_ant_order_fix)
      - 1.295
      - 53.0% routed
+   * - 21 (base)
+     - pad_spacing.rst
+     - v1.2 rebuilt at 8 threads from an empty build folder (base_eco_ant, DEF and netlist identical to run 20's) and the pad spacing ECO (base_eco_ant_pad); make pad-drc FAIL on base (Cnt.b, TV2.b), PASS on the ECO; v1.2's sign-off on the first ECO database SIGNOFF FAIL crombec, 28 checks pass, drc fails on 5 Pad.fR_TM2 markers of pin boxes that ECO version left behind; the corrected ECO not yet signed off
+     - 54,156
+     - +0.200 (base_eco_ant_pad sign-off, func, slow)
+     - 0
+     - +0.045
+     - 0
+     - 5 Pad.fR_TM2 (sign-off drc on the first base_eco_ant_pad)
+     - 1.294
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
