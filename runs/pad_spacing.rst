@@ -202,3 +202,11 @@ pad then coincides with its bond pad, as before the ECO), and pad-drc now
 counts these markers, which it had noted under a waiver of 15 um round a
 bond pad; on that sign-off's saved reports it counts the same 5 markers
 at the same places.
+
+``make pad-drc FLOW_VARIANT=base_eco_ant_pad PAD_DRC_JOBS=4`` on the
+corrected ECO's database (e11141e), 21:28 to 21:39 UTC beside ``.ci/run``:
+PASS, no counted marker; noted inside the kit's cells Pad.kR 576, Pad.d1R
+82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74 each and Pad.fR_TM2 101, the
+count before the ECO (runs/excerpts/base_eco_ant_pad_pad_drc.txt). Its
+sign-off has not run: v1.2 with the pad spacing is not signed off, and
+v1.4 with it (base_eco_ant_pad_order_fix) has not been built.

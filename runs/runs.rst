@@ -277,7 +277,7 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 21 (base)
      - pad_spacing.rst
-     - v1.2 rebuilt at 8 threads from an empty build folder (base_eco_ant, DEF and netlist identical to run 20's) and the pad spacing ECO (base_eco_ant_pad); make pad-drc FAIL on base (Cnt.b, TV2.b), PASS on the ECO; v1.2's sign-off on the first ECO database SIGNOFF FAIL crombec, 28 checks pass, drc fails on 5 Pad.fR_TM2 markers of pin boxes that ECO version left behind; the corrected ECO not yet signed off
+     - v1.2 rebuilt at 8 threads from an empty build folder (base_eco_ant, DEF and netlist identical to run 20's) and the pad spacing ECO (base_eco_ant_pad); make pad-drc FAIL on base (Cnt.b, TV2.b), PASS on both ECO databases; v1.2's sign-off on the first ECO database SIGNOFF FAIL crombec, 28 checks pass, drc fails on 5 Pad.fR_TM2 markers of pin boxes that ECO version left behind; the corrected ECO not yet signed off
      - 54,156
      - +0.200 (base_eco_ant_pad sign-off, func, slow)
      - 0

@@ -22,9 +22,32 @@ runs/ (runs/runs.rst lists them).
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
 | v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
+| pad spacing, not released | this checkout | base_eco_ant_pad: v1.2 rebuilt (run 21, base_eco_ant) with the pad spacing ECO (`make pad-space`); v1.4's ECO and repair on it (base_eco_ant_pad_order_fix) not yet built; runs/pad_spacing.rst | v1.2's on the first build of base_eco_ant_pad (runs/excerpts/base_eco_ant_pad_signoff_summary.txt): `SIGNOFF FAIL crombec`, 28 passed, drc failed on 5 Pad.fR_TM2 markers (the supply port pins that the ECO then left at the bond pads' old places), every own check passed; the corrected ECO's database not yet signed off; v1.4's: not run | no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads, 4 I/O fillers removed and 17 added |
 
-v1.4 is the revision released and the one that this checkout builds, and
-the targets below are its figures: "run20_eco_ant_order_fix sign-off" and
+The layouts of v1.2 and v1.4 as released break two of the kit's rules in
+the pad ring, Cnt.b (contact space) and TV2.b (TopVia2 space), where the
+kit's IOVdd pad abuts another pad: on the east edge against VSS, VDD and
+IOVSS, on the west edge against VDD. Sign-off's drc takes the kit's pads as
+black boxes and reads no cut inside them, so `SIGNOFF PASS` does not show
+these faults. `make pad-drc` runs the kit's ihp-sg13g2.drc and run_drc.py
+(with the extra rules of sg13g2_maximal.drc) on the pad ring cut out of the
+GDS and finds them (FAIL on run 21's rebuilt v1.2 ring: Cnt.b 123 and
+TV2.b 88 markers in ihp-sg13g2.drc). The pad spacing ECO on the routed
+database (`make pad-space`, flow/pad_spacing.py) gives every IOVdd pad a
+1 um I/O filler on each side where a pad stands, by moving I/O supply pads
+only; make signoff applies it to v1.2's last ECO database, and the
+slot-order revision builds on that. Run 21 (2026-12-27,
+runs/pad_spacing.rst) rebuilt v1.2 from an empty build folder byte for
+byte (base_eco_ant: the SHA-256 of run 20's DEF and netlist) and applied
+the ECO. v1.2's sign-off on the first ECO database failed drc on the
+supply ports' TopMetal2 pin boxes, which that version of the ECO left 1 or
+2 um off the moved bond pads (Pad.fR_TM2, 5 markers), and passed every
+other check with v1.2's figures; the ECO now moves those pins, and the
+sign-off of its database has not run. v1.4 with the pad spacing has not
+been built.
+
+v1.4 is the revision released, and the targets below are its figures:
+"run20_eco_ant_order_fix sign-off" and
 the make targets named there are `make signoff-checks` on commit 43e4431
 (2026-12-26, 14:38 to 16:31 UTC), whose figures the release run on ad51ead
 repeated. Its ECO takes v1.3's patches and the slot-order patch onto
@@ -65,10 +88,9 @@ off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,044 s (34.1 minutes) on a clean clone of commit ac6a95a with an empty
-HOME, alone on the machine; the commit after it changes this paragraph
-only. Earlier, a clean clone of ea38f8b passed in 2,889 s beside the
-release run.
+1,660 s (27.7 minutes) on a clean clone of commit e11141e with an empty
+HOME, beside the pad spacing ECO and its pad ring check; the commits after
+it change documents and run records only.
 
 ## Test command
 
@@ -138,11 +160,34 @@ base=BASE -D variant=BASE_order_fix`.
 | MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run20_eco_ant_order_fix, `make mbist-sim` |
 | MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run20_eco_ant_order_fix, `make mbist-drop` |
 | IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.616% VSS, 0.605% VDD at 110.5 mW (workload, typical corner) | run20_eco_ant_order_fix sign-off |
-| DRC, LVS | clean | DRC and LVS pass | run20_eco_ant_order_fix sign-off |
+| DRC, LVS | clean | sign-off's DRC and LVS pass; the pad ring breaks Cnt.b and TV2.b at four IOVdd abutments, which sign-off's DRC does not read (v1.2's ring, the same in v1.4: 123 and 88 markers in ihp-sg13g2.drc, 82 and 44 in run_drc.py); missed in v1.4 as released | run20_eco_ant_order_fix sign-off; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
+| DRC with the pad spacing ECO | clean | not yet met: on the first base_eco_ant_pad sign-off's DRC failed on 5 Pad.fR_TM2 markers (pin boxes left behind by that ECO version), and `make pad-drc` passed under its earlier waiver; the corrected ECO's database passes `make pad-drc` (no counted marker; Pad.fR_TM2 101 noted inside the kit's cells, as before the ECO) and has no sign-off yet | runs/pad_spacing.rst, runs/excerpts/base_eco_ant_pad_signoff_summary.txt |
 | antenna | kit rule | no net over the rule | run20_eco_ant_order_fix sign-off |
 | ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,341 nets rerouted; ports, pins, pin order and outline frozen, every other v1.2 cell in place | run20_eco_ant_order_fix sign-off, frozen and goals |
 
 ## Open
+
+- v1.4 as released (run20_eco_ant_order_fix) and v1.2 as released break
+  Cnt.b and TV2.b in the pad ring where an IOVdd pad abuts another pad.
+  The pad spacing ECO removes them (`make pad-drc` finds none on its
+  database), but v1.2 with it is not signed off: the first ECO database
+  failed sign-off's drc on 5 Pad.fR_TM2 markers, and the corrected ECO's
+  database has had no sign-off. v1.4 with the pad spacing
+  (base_eco_ant_pad_order_fix) has not been built, and its sign-off, own
+  checks and hand-off views have not run.
+- Sign-off's drc reads no cut layer inside the kit's pads (signoff/pending,
+  `crombec*:pad-drc`, a `tool:` row). `make pad-drc` stands in, on the pad
+  ring only: it leaves density to sign-off, and it prints and does not
+  count the kit's recommended bond pad rules at the bond pads, Pad.kR
+  (TopVia2 under the opening, broken by the platform's bondpad_70x70
+  alone), Pad.fR_* (exit metal) and Pad.d1R (opening to Activ), which the
+  bond pad breaks against the I/O cell that it abuts, where they lie inside
+  the kit's cells; the ECO's moved bond pads add 18 Pad.d1R markers of that
+  kind.
+- The pad spacing is an ECO on the routed database: flow/pad_ring.tcl still
+  places the video pads abutting, so that make rebuilds v1.2's database as
+  released before the ECO. `make signoff` has not run in one piece with the
+  ECO in it.
 
 - The slot-order ECO's own placement estimate missed its long fetch nets
   by over 4 ns of setup; the routed repair with sign-off's extraction is a
