@@ -31,8 +31,8 @@ IOVSS, on the west edge against VDD. Sign-off's drc takes the kit's pads as
 black boxes and reads no cut inside them, so `SIGNOFF PASS` does not show
 these faults. `make pad-drc` runs the kit's ihp-sg13g2.drc and run_drc.py
 (with the extra rules of sg13g2_maximal.drc) on the pad ring cut out of the
-GDS and finds them (FAIL on run 21's rebuilt v1.2 ring: Cnt.b 123 and
-TV2.b 88 markers in ihp-sg13g2.drc). The pad spacing ECO on the routed
+GDS and finds them (FAIL on run 21's rebuilt v1.2 ring, commit 13a9382:
+Cnt.b 123 and TV2.b 88 markers in ihp-sg13g2.drc). The pad spacing ECO on the routed
 database (`make pad-space`, flow/pad_spacing.py) gives every IOVdd pad a
 1 um I/O filler on each side where a pad stands, by moving I/O supply pads
 only; make signoff applies it to v1.2's last ECO database, and the
@@ -161,7 +161,7 @@ base=BASE -D variant=BASE_order_fix`.
 | MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run20_eco_ant_order_fix, `make mbist-drop` |
 | IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.616% VSS, 0.605% VDD at 110.5 mW (workload, typical corner) | run20_eco_ant_order_fix sign-off |
 | DRC, LVS | clean | sign-off's DRC and LVS pass; the pad ring breaks Cnt.b and TV2.b at four IOVdd abutments, which sign-off's DRC does not read (v1.2's ring, the same in v1.4: 123 and 88 markers in ihp-sg13g2.drc, 82 and 44 in run_drc.py); missed in v1.4 as released | run20_eco_ant_order_fix sign-off; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
-| DRC with the pad spacing ECO | clean | not yet met: on the first base_eco_ant_pad sign-off's DRC failed on 5 Pad.fR_TM2 markers (pin boxes left behind by that ECO version), and `make pad-drc` passed under its earlier waiver; the corrected ECO's database passes `make pad-drc` (no counted marker; Pad.fR_TM2 101 noted inside the kit's cells, as before the ECO) and has no sign-off yet | runs/pad_spacing.rst, runs/excerpts/base_eco_ant_pad_signoff_summary.txt |
+| DRC with the pad spacing ECO | clean | not yet met: on the first base_eco_ant_pad (commit a9ffe10) sign-off's DRC failed on 5 Pad.fR_TM2 markers (pin boxes left behind by that ECO version), and `make pad-drc` passed under its earlier waiver; the corrected ECO's database (commit e11141e) passes `make pad-drc` (no counted marker; Pad.fR_TM2 101 noted inside the kit's cells, as before the ECO) and has no sign-off yet | runs/pad_spacing.rst, runs/excerpts/base_eco_ant_pad_signoff_summary.txt |
 | antenna | kit rule | no net over the rule | run20_eco_ant_order_fix sign-off |
 | ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,341 nets rerouted; ports, pins, pin order and outline frozen, every other v1.2 cell in place | run20_eco_ant_order_fix sign-off, frozen and goals |
 
