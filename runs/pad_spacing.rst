@@ -183,7 +183,7 @@ v1.2's sign-off on base_eco_ant_pad as the ECO of commit a9ffe10 built it
 (``make signoff-checks FLOW_VARIANT=base_eco_ant_pad SIGNOFF_CORES=11``,
 that is ``signoff run signoff/crombec.toml -D variant=base_eco_ant_pad -j
 11 --record``, about 20:08 to 21:09 UTC, alone on the machine with its own
-checks; runs/excerpts/base_eco_ant_pad_signoff_summary.txt): ``SIGNOFF
+checks; runs/excerpts/base_eco_ant_pad_a9ffe10_signoff_summary.txt): ``SIGNOFF
 FAIL crombec``, 28 passed, failed: drc. drc failed on 5 Pad.fR_TM2 markers
 in crombec_top, at (2052.00, 2468.00), (2052.00, 2548.50), (105.00,
 2468.00) um and two more, one beside each moved bond pad; 892 Pad.fR
@@ -207,6 +207,33 @@ at the same places.
 corrected ECO's database (e11141e), 21:28 to 21:39 UTC beside ``.ci/run``:
 PASS, no counted marker; noted inside the kit's cells Pad.kR 576, Pad.d1R
 82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74 each and Pad.fR_TM2 101, the
-count before the ECO (runs/excerpts/base_eco_ant_pad_pad_drc.txt). Its
-sign-off has not run: v1.2 with the pad spacing is not signed off, and
-v1.4 with it (base_eco_ant_pad_order_fix) has not been built.
+count before the ECO (runs/excerpts/base_eco_ant_pad_pad_drc.txt).
+
+Run 22: v1.2 signed off with the pad spacing
+============================================
+
+v1.2's sign-off on the corrected base_eco_ant_pad (the database above,
+built on commit e11141e and unchanged since), ``make signoff-checks
+FLOW_VARIANT=base_eco_ant_pad SIGNOFF_CORES=8``, that is ``signoff run
+signoff/crombec.toml -D variant=base_eco_ant_pad -j 8 --record`` with the
+own checks, on commit 473140a from 22:18 to 23:41 UTC on 2026-12-27, beside
+``make slot-order SLOT_ORDER_BASE=base_eco_ant_pad`` (22:18 to 23:10), as
+``make signoff`` runs them (runs/excerpts/base_eco_ant_pad_signoff_summary.txt):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4942 s
+   SIGNOFF PASS crombec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are v1.2's: setup +0.19952 ns and hold +0.044876 ns (worst
+over modes and corners), 110.48 mW, IR drop 0.61%, 58,610 synthesised
+cells, 0 DRC violations; ``--record`` wrote runs/signoff.csv with the same
+15 figures, so the file is unchanged. The 892 Pad.fR markers where a bond
+pad meets its I/O cell were noted and not counted, as on every earlier
+sign-off of the chip. Every own check passed: utilization 53.0% (67,766
+standard cells), scan wire 3.65%, the chains traced on the routed database
+(1,329 to 1,330 flops), shift and capture on the final netlist, the
+four-state reset check, MBIST on the RTL and the final netlist, the MBIST
+drop, and pad-drc with no counted marker (noted inside the kit's cells:
+Pad.kR 576, Pad.d1R 82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74 each,
+Pad.fR_TM2 101).
