@@ -30,17 +30,17 @@ crombec_slot_eco,synth_cells,58683
 crombec_slot_eco,timed_endpoints,142521
 crombec_slot_eco,wire_length_um,4.25345e+06
 crombec_slot_order,bench_cycles_per_pixel,2
-crombec_slot_order,cell_area_um2,1.29471e+06
+crombec_slot_order,cell_area_um2,1.29473e+06
 crombec_slot_order,core_area_um2,4.21476e+06
 crombec_slot_order,die_area_um2,7.83207e+06
 crombec_slot_order,excepted_endpoints,4353
 crombec_slot_order,exceptions,22
-crombec_slot_order,hold_slack_ns,0.047746
+crombec_slot_order,hold_slack_ns,0.047744
 crombec_slot_order,max_delays_ns,26.0418
 crombec_slot_order,multicycles,3
 crombec_slot_order,period_ns,8.6806
-crombec_slot_order,power_mw,110.55
-crombec_slot_order,setup_slack_ns,0.198804
+crombec_slot_order,power_mw,110.554
+crombec_slot_order,setup_slack_ns,0.199361
 crombec_slot_order,synth_cells,58775
 crombec_slot_order,timed_endpoints,142521
-crombec_slot_order,wire_length_um,4.26521e+06
+crombec_slot_order,wire_length_um,4.26524e+06
