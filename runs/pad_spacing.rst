@@ -237,3 +237,67 @@ four-state reset check, MBIST on the RTL and the final netlist, the MBIST
 drop, and pad-drc with no counted marker (noted inside the kit's cells:
 Pad.kR 576, Pad.d1R 82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74 each,
 Pad.fR_TM2 101).
+
+Run 22: v1.4 rebuilt on the pad spacing database
+================================================
+
+The slot-order revision on the pad spacing database, with the commands
+that ``make signoff`` runs after v1.2's sign-off is started, on commit
+473140a (the flow and ECO scripts of e11141e):
+
+- ``make slot-order SLOT_ORDER_BASE=base_eco_ant_pad`` (12 threads), 22:18
+  to 23:10 UTC on 2026-12-27, beside v1.2's sign-off: 884 cells added and
+  1,014 removed by the patch, 4,402 decap cells taken out and 3,749 put
+  back, no old cell resized, 2,007 nets routed again; its placement
+  estimate read setup -1.807 ns before repair_design and -0.279 ns after,
+  as in run 20 (runs/slot_order.rst).
+- ``make slot-order-repair SLOT_ORDER_BASE=base_eco_ant_pad``, alone, 23:41
+  to 00:31 UTC on 2026-12-28. With sign-off's extraction of
+  base_eco_ant_pad_order it started at setup -2.846 ns (u_fetch ``state[4]``
+  to ``slot[2]``), made seven buffers ``sg13g2_buf_4``, buffered two long
+  nets on failing paths (behind ``u_core/u_fetch/_3697_``, 275 um, and
+  ``eco_slot_876``, 268 um), resized the same four v1.2 fetch cells as in
+  run 20 and added 9 cells; 4 nets over the antenna rule after its routing
+  were repaired in one round with 6 column diodes, leaving none.
+
+The slot-order sign-off on the repaired database (``make signoff-checks
+FLOW_VARIANT=base_eco_ant_pad_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=base_eco_ant_pad" SIGNOFF_CORES=11``, 00:31 to 01:45 UTC, with its
+own checks; runs/excerpts/base_eco_ant_pad_order_fix_signoff_summary.txt):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 322 s
+   PASS  drc          3 of 3 items passed, 4428 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS crombec_slot_order: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures, against run 20's run20_eco_ant_order_fix: setup +0.199361 ns
+(func, slow, ``u_crossbar/rot[0]`` to ``u_bank1/wen_q``; +0.198804), hold
++0.047744 ns (fast; +0.047746), 110.554 mW (110.55), wire 4,265,236 um
+(4,265,210), cell area 1,294,727 um2 (1,294,710), IR drop 0.615% on VSS and
+0.603% on VDD, 0 DRC violations. The frozen check against base_eco_ant_pad
+counts 1,015 cells added, 1,010 removed, 4 resized, 3 moved and 3,346 nets
+routed again (run 20: 3,340), with ports, pins, pin order, outline and
+every other cell's place unchanged. ``--record`` wrote these figures to
+runs/signoff.csv. Every own check passed: utilization 53.0% (67,804
+standard cells), scan wire 3.65%, chains of 1,329 to 1,330 flops, shift and
+capture on the final netlist (with capture in both clocks at -2 ns of skew
+failing as it must), the four-state reset check, MBIST on the RTL and the
+final netlist (stuck bits flagged on u_bank6 and u_list0), the MBIST drop
+(group 1: 1.02% VSS, 0.88% VDD; group 0: 0.98%, 0.87%; the run at the fast
+MBIST clock failing as it must) and pad-drc with no counted marker (the
+same noted counts as base_eco_ant_pad).
+
+Hand-off views: ``make handoff FLOW_VARIANT=base_eco_ant_pad_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=base_eco_ant_pad" NUM_CORES=3``, 00:35 to 00:44 UTC, beside the
+sign-off. The arc check passed in all three corners, each model with only
+the setup and hold arcs of ``vin_de`` and ``vin_vsync`` to ``vin_clk``;
+clock to ``vout_rgb[0]`` at 1 pF is 5.727 ns slow, 3.512 ns typical and
+2.429 ns fast, within 0.06 ps of run 20's
+(runs/excerpts/base_eco_ant_pad_order_fix_handoff_arcs.txt). The GDS in
+build/handoff is the file that sign-off checked (the same SHA-256). The
+layout picture is runs/base_eco_ant_pad_order_fix_layout.png, with the
+1,052 cells added since v1.2 marked.

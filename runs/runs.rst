@@ -286,6 +286,17 @@ DRC wait for the tree and the router.
      - 5 Pad.fR_TM2 (sign-off drc on the first base_eco_ant_pad)
      - 1.294
      - 53.0% routed
+   * - 22 (base)
+     - pad_spacing.rst
+     - v1.2's sign-off on the corrected pad spacing database (base_eco_ant_pad): SIGNOFF PASS crombec, 29 checks, every own check PASS (pad-drc among them); the slot-order ECO and its routed repair on it (base_eco_ant_pad_order_fix): SIGNOFF PASS crombec_slot_order, 30 checks, every own check PASS; hand-off views written
+     - 54,156 (ECO netlist 54,289 in sign-off)
+     - +0.199 (base_eco_ant_pad_order_fix sign-off, func, slow; base_eco_ant_pad +0.200)
+     - 0
+     - +0.048 (base_eco_ant_pad +0.045)
+     - 0
+     - 0 (sign-off drc and make pad-drc on both databases)
+     - 1.295
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap
