@@ -197,6 +197,18 @@ the legaliser moved. Its behaviour differs from v1.2 only in the slots and in
 the order of the fetch's span commands, as doc/plan.rst ("Fetch and
 slots") describes.
 
+The pad spacing revision (v1.5) is the slot-order revision built on v1.2's
+database after the pad spacing ECO (base_eco_ant_pad_order_fix). Its logic,
+pins and pin order are v1.4's; in the pad ring five I/O supply pads
+(IOVDD and IOVSS at the ends of the west and east video runs) stand 1 or
+2 um further out, so that no sg13g2_IOPadIOVdd abuts another pad, and
+their bond pads moved with them (doc/floorplan.rst, "Pad ring";
+doc/pinout.rst gives the pads' centres). Its sign-off on
+signoff/crombec_slot_order.toml gave ``SIGNOFF PASS`` with every own check
+passing, the pad ring check ``make pad-drc`` among them
+(runs/pad_spacing.rst). v1.2, v1.3 and v1.4 as released have the abutting
+pads, which break the kit's Cnt.b and TV2.b rules in the pad ring.
+
 MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
 drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the

@@ -173,11 +173,12 @@ three core cycles (26.04 ns) after SCK falls at the core. With the SCK
 input path, the synchroniser's setup, the clock skew and the output path
 into 8 pF this is at most 34.7 ns at the pins at the slow corner (``make
 spi-timing``: 34.65 ns on v1.2's routed database in run 20, 34.56 ns on
-the slot-order revision's run20_eco_ant_order_fix), which leaves 7.0 ns of
-the 41.7 ns half period at 12 MHz for the board and the host's setup. In
-the same way ``spi_miso`` is released at most 34.7 ns after CS_N rises at
-the pins (34.60 and 34.63 ns), and only then may another device on a
-shared MISO line be selected.
+the slot-order revision's run20_eco_ant_order_fix and 34.56 ns on the pad
+spacing revision's base_eco_ant_pad_order_fix in run 22), which leaves
+7.0 ns of the 41.7 ns half period at 12 MHz for the board and the host's
+setup. In the same way ``spi_miso`` is released at most 34.7 ns after CS_N
+rises at the pins (34.60, 34.63 and 34.62 ns), and only then may another
+device on a shared MISO line be selected.
 
 Registers
 =========
