@@ -276,7 +276,7 @@ own checks; runs/excerpts/base_eco_ant_pad_order_fix_signoff_summary.txt):
 Figures, against run 20's run20_eco_ant_order_fix: setup +0.199361 ns
 (func, slow, ``u_crossbar/rot[0]`` to ``u_bank1/wen_q``; +0.198804), hold
 +0.047744 ns (fast; +0.047746), 110.554 mW (110.55), wire 4,265,236 um
-(4,265,210), cell area 1,294,727 um2 (1,294,710), IR drop 0.615% on VSS and
+(4.26521e6 as runs/signoff.csv held it), cell area 1,294,727 um2 (1.29471e6), IR drop 0.615% on VSS and
 0.603% on VDD, 0 DRC violations. The frozen check against base_eco_ant_pad
 counts 1,015 cells added, 1,010 removed, 4 resized, 3 moved and 3,346 nets
 routed again (run 20: 3,340), with ports, pins, pin order, outline and
@@ -301,3 +301,25 @@ clock to ``vout_rgb[0]`` at 1 pF is 5.727 ns slow, 3.512 ns typical and
 build/handoff is the file that sign-off checked (the same SHA-256). The
 layout picture is runs/base_eco_ant_pad_order_fix_layout.png, with the
 1,052 cells added since v1.2 marked.
+
+Release
+-------
+
+``signoff run signoff/crombec_slot_order.toml --release -D
+base=base_eco_ant_pad -D variant=base_eco_ant_pad_order_fix -j 12 --out
+build/signoff/base_eco_ant_pad_order_fix_release``, started at 01:45 UTC on
+2026-12-28 on the files of commit b364c8b (runs/signoff.csv as the
+sign-off above had written it) and ended at 02:28, alone on the machine,
+gave the same figures and:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 446 s
+   PASS  drc          3 of 3 items passed, 2286 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crombec_slot_order: 31 passed; not applicable: rebuilt, levels, faults
+
+(runs/excerpts/base_eco_ant_pad_order_fix_release_summary.txt). Release
+v1.5 is the slot-order revision on base_eco_ant_pad_order_fix, with the
+hand-off views above; v1.2, v1.3 and v1.4 stay tagged, with their pad
+ring as it was.

@@ -8,7 +8,7 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Slot-order revision, run20_eco_ant_order_fix (Metal2 to Metal4, the cells added since v1.2 in red)](runs/run20_eco_ant_order_fix_layout.png)
+![Pad spacing revision, base_eco_ant_pad_order_fix (Metal2 to Metal4, the cells added since v1.2 in red)](runs/base_eco_ant_pad_order_fix_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
@@ -22,46 +22,51 @@ runs/ (runs/runs.rst lists them).
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
 | v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
-| pad spacing, not released | this checkout | base_eco_ant_pad: v1.2 rebuilt (run 21, base_eco_ant) with the pad spacing ECO (`make pad-space`); v1.4's ECO and repair on it (base_eco_ant_pad_order_fix) not yet built; runs/pad_spacing.rst | v1.2's on the first build of base_eco_ant_pad (runs/excerpts/base_eco_ant_pad_signoff_summary.txt): `SIGNOFF FAIL crombec`, 28 passed, drc failed on 5 Pad.fR_TM2 markers (the supply port pins that the ECO then left at the bond pads' old places), every own check passed; the corrected ECO's database not yet signed off; v1.4's: not run | no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads, 4 I/O fillers removed and 17 added |
+| v1.5 (tag), pad spacing | b364c8b (release run), tag on the commit that records it | base_eco_ant_pad_order_fix: v1.2 rebuilt (run 21, base_eco_ant), the pad spacing ECO on it (`make pad-space`, base_eco_ant_pad), then v1.4's ECO and routed repair on that (run 22); runs/pad_spacing.rst, picture runs/base_eco_ant_pad_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on base_eco_ant_pad_order_fix, runs/pad_spacing.rst); with `--record`, `SIGNOFF PASS crombec_slot_order: 30 passed` and every own check passes, pad-drc among them; v1.2 on base_eco_ant_pad: `SIGNOFF PASS crombec: 29 passed`, every own check passes | v1.4's logic; no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads and supply pins, 4 I/O fillers removed and 17 added |
 
-The layouts of v1.2 and v1.4 as released break two of the kit's rules in
-the pad ring, Cnt.b (contact space) and TV2.b (TopVia2 space), where the
-kit's IOVdd pad abuts another pad: on the east edge against VSS, VDD and
-IOVSS, on the west edge against VDD. Sign-off's drc takes the kit's pads as
-black boxes and reads no cut inside them, so `SIGNOFF PASS` does not show
-these faults. `make pad-drc` runs the kit's ihp-sg13g2.drc and run_drc.py
-(with the extra rules of sg13g2_maximal.drc) on the pad ring cut out of the
-GDS and finds them (FAIL on run 21's rebuilt v1.2 ring, commit 13a9382:
-Cnt.b 123 and TV2.b 88 markers in ihp-sg13g2.drc). The pad spacing ECO on the routed
-database (`make pad-space`, flow/pad_spacing.py) gives every IOVdd pad a
-1 um I/O filler on each side where a pad stands, by moving I/O supply pads
-only; make signoff applies it to v1.2's last ECO database, and the
-slot-order revision builds on that. Run 21 (2026-12-27,
-runs/pad_spacing.rst) rebuilt v1.2 from an empty build folder byte for
-byte (base_eco_ant: the SHA-256 of run 20's DEF and netlist) and applied
-the ECO. v1.2's sign-off on the first ECO database failed drc on the
-supply ports' TopMetal2 pin boxes, which that version of the ECO left 1 or
-2 um off the moved bond pads (Pad.fR_TM2, 5 markers), and passed every
-other check with v1.2's figures; the ECO now moves those pins, and the
-sign-off of its database has not run. v1.4 with the pad spacing has not
-been built.
+The layouts of v1.2, v1.3 and v1.4 as released share one pad ring, which
+breaks two of the kit's rules, Cnt.b (contact space) and TV2.b (TopVia2
+space), where the kit's IOVdd pad abuts another pad: on the east edge
+against VSS, VDD and IOVSS, on the west edge against VDD. Sign-off's drc
+takes the kit's pads as black boxes and reads no cut inside them, so
+`SIGNOFF PASS` does not show these faults. `make pad-drc` runs the kit's
+ihp-sg13g2.drc and run_drc.py (with the extra rules of sg13g2_maximal.drc)
+on the pad ring cut out of the GDS and finds them (FAIL on run 21's
+rebuilt v1.2 ring, commit 13a9382: Cnt.b 123 and TV2.b 88 markers in
+ihp-sg13g2.drc; it has not run on v1.3's database). The pad spacing ECO on
+the routed database (`make pad-space`, flow/pad_spacing.py) gives every
+IOVdd pad a 1 um I/O filler on each side where a pad stands, by moving I/O
+supply pads only, with their bond pads and supply pins; make signoff
+applies it to v1.2's last ECO database, and the slot-order revision builds
+on that. In run 22 (2026-12-27 and 28, runs/pad_spacing.rst) both
+databases passed sign-off and `make pad-drc`: v1.2 on base_eco_ant_pad,
+`SIGNOFF PASS crombec: 29 passed`, with v1.2's figures, and the slot-order
+revision on base_eco_ant_pad_order_fix, `SIGNOFF PASS crombec_slot_order:
+30 passed`, each with every own check passing
+(runs/excerpts/base_eco_ant_pad_signoff_summary.txt,
+runs/excerpts/base_eco_ant_pad_order_fix_signoff_summary.txt).
 
-v1.4 is the revision released, and the targets below are its figures:
-"run20_eco_ant_order_fix sign-off" and
-the make targets named there are `make signoff-checks` on commit 43e4431
-(2026-12-26, 14:38 to 16:31 UTC), whose figures the release run on ad51ead
-repeated. Its ECO takes v1.3's patches and the slot-order patch onto
-v1.2's final database in one step, not onto v1.3's database, and a routed
-repair with sign-off's extraction follows it, since the copied fetch gates
-drive long wires of v1.2's fetch (runs/slot_order.rst). Run 20
+v1.5 is the revision released, and the targets below are its figures:
+"base_eco_ant_pad_order_fix sign-off" and the make targets named there are
+`make signoff-checks` on commit 4bc3777 (2026-12-28, 00:31 to 01:45 UTC),
+whose figures the release run on b364c8b repeated (01:45 to 02:28 UTC,
+`SIGNOFF PASS crombec_slot_order: 31 passed`, record 17 of 17;
+runs/excerpts/base_eco_ant_pad_order_fix_release_summary.txt). Its logic is v1.4's. Its ECO takes v1.3's patches and the
+slot-order patch onto v1.2's final database with the pad spacing in one
+step, not onto v1.3's database, and a routed repair with sign-off's
+extraction follows it, since the copied fetch gates drive long wires of
+v1.2's fetch (runs/slot_order.rst). Its figures are within 0.6 ps of setup,
+0.002 ps of hold and 0.01 mW of v1.4's. v1.4 was built the same way on
+v1.2's database without the pad spacing: run 20
 (2026-12-26) rebuilt v1.2 (run20_eco_ant, every figure as in runs 16, 17
 and 19), ran the ECO and the repair, and signed off the repaired database,
 run20_eco_ant_order_fix: `SIGNOFF PASS crombec_slot_order`, 30 checks, with
 every own check passing (runs/excerpts/run20_eco_ant_order_fix_signoff_summary.txt),
 and the release run on it gave 31, record 17 of 17
 (runs/excerpts/run20_eco_ant_order_fix_release_summary.txt).
-`make signoff` has not run in one piece with the slot-order and repair
-steps; by the parts timed it takes about 6 h 40 min. The slot_order bench
+`make signoff` has not run in one piece with the slot-order, repair and
+pad spacing steps; by the parts timed in runs 21 and 22 it takes about
+7 h 30 min. The slot_order bench
 run fails at eight slots without the patch and passes at six, seven and
 eight with it; the strict recovery run passes on v1.3 and the v1.4 RTL and
 fails on v1.2 (runs/bench.rst). v1.3's own database, its sign-off
@@ -78,13 +83,14 @@ own from the functional mode's SDC, as the SDC hand-off resolves it
 (`test_mode` and `mbist_mode` held at 0), without its `set_driving_cell`
 lines, so that no arc carries the board driver's delay; `make handoff`
 fails if any corner's model has an arc from `vin_de` or `vin_vsync` to
-`core_clk`. v1.4's views were written from run20_eco_ant_order_fix after
-its sign-off (2026-12-26, 16:31 to 16:52 UTC): the slow, typical and fast
-models have no such arc, only the setup and hold arcs of both pins to
+`core_clk`. v1.5's views were written from base_eco_ant_pad_order_fix
+beside its sign-off (2026-12-28, 00:35 to 00:44 UTC): the slow, typical
+and fast models have no such arc, only the setup and hold arcs of both pins to
 `vin_clk`, and the fast model has the fast corner's delays (clock to
 `vout_rgb[0]` 2.43 ns at 1 pF, against 5.73 ns in the slow model;
-runs/excerpts/run20_eco_ant_order_fix_handoff_arcs.txt). The GDS handed
-off is the file that sign-off checked. v1.3's views were written from the
+runs/excerpts/base_eco_ant_pad_order_fix_handoff_arcs.txt), within
+0.06 ps of v1.4's views (run20_eco_ant_order_fix, 2026-12-26). The GDS
+handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
@@ -136,45 +142,41 @@ base=BASE"`). The sign-off commands are `signoff run signoff/crombec.toml
 -D variant=BASE` and `signoff run signoff/crombec_slot_order.toml -D
 base=BASE -D variant=BASE_order_fix`.
 
-## Targets (slot-order revision)
+## Targets (v1.5, pad spacing revision)
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.1988 ns at slow in func (crossbar rotation into u_bank1) | run20_eco_ant_order_fix sign-off |
-| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | run20_eco_ant_order_fix sign-off |
-| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.0477 ns (fast) | run20_eco_ant_order_fix sign-off |
-| recovery and removal | test reset in shift and capture | met, worst +0.334 ns | run20_eco_ant_order_fix sign-off |
-| clock tree | skew and latency per clock | as v1.2 (the ECO and its repair add no flop and change no clock cell): core_clk skew 0.471 ns slow, 0.364 fast against 0.40 / 0.20 (open); clock slew 128.9 ps and the clocks group pass | run16_eco_ant clock report; run20_eco_ant_order_fix sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | run20_eco_ant_order_fix sign-off |
-| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | run20_eco_ant_order_fix sign-off |
-| utilization | 53% on the routed chip | 53.0% (1.295 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | run20_eco_ant_order_fix, `make utilization` |
-| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | run20_eco_ant_order_fix |
+| core clock | 115.2 MHz (8.6806 ns) | setup met in every mode and corner, +0.1994 ns at slow in func (crossbar rotation into u_bank1) | base_eco_ant_pad_order_fix sign-off |
+| video outputs | 8.0 ns before vout_clk into 10 pF | met in every mode | base_eco_ant_pad_order_fix sign-off |
+| hold, every corner | 0.05 ns uncertainty | met in every mode, worst +0.0477 ns (fast) | base_eco_ant_pad_order_fix sign-off |
+| recovery and removal | test reset in shift and capture | met, worst +0.335 ns | base_eco_ant_pad_order_fix sign-off |
+| clock tree | skew and latency per clock | as v1.2 (the ECOs add no flop and change no clock cell): core_clk skew 0.471 ns slow, 0.364 fast against 0.40 / 0.20 (open); clock slew 128.9 ps and the clocks group pass | run16_eco_ant clock report; base_eco_ant_pad_order_fix sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss (electrical 37 of 37) | base_eco_ant_pad_order_fix sign-off |
+| modes | func, shift, capture, mbist | timed in all four; sdc, constrained and exceptions pass | base_eco_ant_pad_order_fix sign-off |
+| utilization | 53% on the routed chip | 53.0% (1.295 mm2 cells, 0.938 mm2 macros, 4.215 mm2 core) | base_eco_ant_pad_order_fix, `make utilization` |
+| die | about 1.7 times as tall as wide, at most 7.94 mm2 | 2157 x 3631 um (7.83 mm2), 1.68 | base_eco_ant_pad_order_fix |
 | latency | at most 13 core cycles, fixed | 10 cycles from the read register to the output register; pad to pad 22.15 cycles, equal over every start and relock | bench run `video` of the revision |
 | throughput | one pixel per two core cycles | `FIGURE cycles_per_pixel 2.000` with every slot blending on every tile | bench run `workload` of the revision |
-| size | about 32,000 cells, 6 to 8 slots | 54,289 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | run20_eco_ant_order_fix sign-off, size |
-| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | run20_eco_ant_order_fix, `make scan-check-routed scan-sim` |
-| scan wire | under 8% of signal wire | 3.65% | run20_eco_ant_order_fix, `make scan-wire` |
-| bench | every run passes | 17 of 17 on the patched RTL (the strict recovery run among them; it fails on v1.2); 24 of 24 gate-level runs | run20_eco_ant_order_fix sign-off |
-| coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | run20_eco_ant_order_fix sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control | run20_eco_ant_order_fix sign-off |
-| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | run20_eco_ant_order_fix, `make mbist-sim` |
-| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.98%, 0.88%) | run20_eco_ant_order_fix, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.616% VSS, 0.605% VDD at 110.5 mW (workload, typical corner) | run20_eco_ant_order_fix sign-off |
-| DRC, LVS | clean | sign-off's DRC and LVS pass; the pad ring breaks Cnt.b and TV2.b at four IOVdd abutments, which sign-off's DRC does not read (v1.2's ring, the same in v1.4: 123 and 88 markers in ihp-sg13g2.drc, 82 and 44 in run_drc.py); missed in v1.4 as released | run20_eco_ant_order_fix sign-off; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
-| DRC with the pad spacing ECO | clean | not yet met: on the first base_eco_ant_pad (commit a9ffe10) sign-off's DRC failed on 5 Pad.fR_TM2 markers (pin boxes left behind by that ECO version), and `make pad-drc` passed under its earlier waiver; the corrected ECO's database (commit e11141e) passes `make pad-drc` (no counted marker; Pad.fR_TM2 101 noted inside the kit's cells, as before the ECO) and has no sign-off yet | runs/pad_spacing.rst, runs/excerpts/base_eco_ant_pad_signoff_summary.txt |
-| antenna | kit rule | no net over the rule | run20_eco_ant_order_fix sign-off |
-| ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,341 nets rerouted; ports, pins, pin order and outline frozen, every other v1.2 cell in place | run20_eco_ant_order_fix sign-off, frozen and goals |
+| size | about 32,000 cells, 6 to 8 slots | 54,289 logic cells without buffers at NUM_SLOTS = 6 (ceiling 64,000) | base_eco_ant_pad_order_fix sign-off, size |
+| scan chains | 8, within 1% | 8 x 1,329 to 1,330 flops, spread 0.08%; shift through every chain on the final netlist | base_eco_ant_pad_order_fix, `make scan-check-routed scan-sim` |
+| scan wire | under 8% of signal wire | 3.65% | base_eco_ant_pad_order_fix, `make scan-wire` |
+| bench | every run passes | 17 of 17 on the patched RTL (the strict recovery run among them; it fails on v1.2); 24 of 24 gate-level runs | base_eco_ant_pad_order_fix sign-off |
+| coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | base_eco_ant_pad_order_fix sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control | base_eco_ant_pad_order_fix sign-off |
+| MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | base_eco_ant_pad_order_fix, `make mbist-sim` |
+| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.88% VDD at 131.5 mW (group 0 0.98%, 0.87%) | base_eco_ant_pad_order_fix, `make mbist-drop` |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.615% VSS, 0.603% VDD at 110.6 mW (workload, typical corner) | base_eco_ant_pad_order_fix sign-off |
+| DRC, LVS | clean | sign-off's DRC (0 violations) and LVS pass; `make pad-drc` finds no counted marker in the pad ring, which sign-off's DRC does not read inside the kit's pads (v1.2, v1.3 and v1.4 as released break Cnt.b and TV2.b there at four IOVdd abutments: 123 and 88 markers in ihp-sg13g2.drc on v1.2's ring) | base_eco_ant_pad_order_fix sign-off and `make pad-drc`; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
+| antenna | kit rule | no net over the rule | base_eco_ant_pad_order_fix sign-off |
+| ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,346 nets rerouted, against v1.2 with the pad spacing (base_eco_ant_pad); ports, pins, pin order and outline frozen, every other cell in place | base_eco_ant_pad_order_fix sign-off, frozen and goals |
 
 ## Open
 
-- v1.4 as released (run20_eco_ant_order_fix) and v1.2 as released break
-  Cnt.b and TV2.b in the pad ring where an IOVdd pad abuts another pad.
-  The pad spacing ECO removes them (`make pad-drc` finds none on its
-  database), but v1.2 with it is not signed off: the first ECO database
-  failed sign-off's drc on 5 Pad.fR_TM2 markers, and the corrected ECO's
-  database has had no sign-off. v1.4 with the pad spacing
-  (base_eco_ant_pad_order_fix) has not been built, and its sign-off, own
-  checks and hand-off views have not run.
+- v1.2, v1.3 and v1.4 as released (their tags and databases) keep the
+  pad ring faults, Cnt.b and TV2.b where an IOVdd pad abuts another pad;
+  v1.5 and v1.2's base_eco_ant_pad have the pad spacing. v1.3 has not been
+  built with the pad spacing, and `make pad-drc` has not run on its
+  database.
 - Sign-off's drc reads no cut layer inside the kit's pads (signoff/pending,
   `crombec*:pad-drc`, a `tool:` row). `make pad-drc` stands in, on the pad
   ring only: it leaves density to sign-off, and it prints and does not
@@ -186,19 +188,17 @@ base=BASE -D variant=BASE_order_fix`.
   kind.
 - The pad spacing is an ECO on the routed database: flow/pad_ring.tcl still
   places the video pads abutting, so that make rebuilds v1.2's database as
-  released before the ECO. `make signoff` has not run in one piece with the
-  ECO in it.
-
+  released before the ECO.
 - The slot-order ECO's own placement estimate missed its long fetch nets
   by over 4 ns of setup; the routed repair with sign-off's extraction is a
   second step (`slot-order-repair`), not part of the ECO session, and it
   resizes four v1.2 cells of the fetch.
-- `make signoff` has not run in one piece since the slot-order and repair
-  steps joined it; its parts ran one by one in run 20 with the targets'
-  commands (runs/slot_order.rst, "What was not run"), and it takes about
-  6 h 40 min by the parts timed. From an empty build folder v1.4 needs
-  v1.2's flow and ECOs (about 3.5 h) before the ECO, the repair and the
-  sign-off.
+- `make signoff` has not run in one piece since the slot-order, repair and
+  pad spacing steps joined it; its parts ran one by one in runs 21 and 22
+  with the targets' commands (runs/pad_spacing.rst), and it takes about
+  7 h 30 min by the parts timed. From an empty build folder v1.5 needs
+  v1.2's flow and ECOs (about 3 h 50 min at 8 threads) before the pad
+  spacing, the slot-order ECO, the repair and the sign-offs.
 - The flow's own stages (synthesis to the final database) are redone by
   file date, as OpenROAD-flow-scripts does, so make on a kept build folder
   after a new checkout redoes them; only the seal ring and fill step
