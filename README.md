@@ -94,9 +94,9 @@ handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-1,660 s (27.7 minutes) on a clean clone of commit e11141e with an empty
-HOME, beside the pad spacing ECO and its pad ring check; the commits after
-it change documents and run records only.
+1,897 s (31.6 minutes) on a clean clone of commit 4bc3777 with an empty
+HOME, beside the slot-order revision's routed repair and sign-off in run
+22; the commits after it change documents and run records only.
 
 ## Test command
 
