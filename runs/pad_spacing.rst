@@ -238,6 +238,14 @@ drop, and pad-drc with no counted marker (noted inside the kit's cells:
 Pad.kR 576, Pad.d1R 82, Pad.fR_M2 495, Pad.fR_M3 to Pad.fR_TM1 74 each,
 Pad.fR_TM2 101).
 
+v1.2's release run on the same database, ``signoff run
+signoff/crombec.toml --release -D variant=base_eco_ant_pad -j 12 --out
+build/signoff/base_eco_ant_pad_release``, started at 02:29 UTC on
+2026-12-28 on commit 86cc5ea and ended at 03:21, beside ``.ci/run``, gave
+the same figures and ``PASS record 17 of 17 items passed``, ``SIGNOFF PASS
+crombec: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(runs/excerpts/base_eco_ant_pad_release_summary.txt).
+
 Run 22: v1.4 rebuilt on the pad spacing database
 ================================================
 

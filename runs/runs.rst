@@ -288,7 +288,7 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 22 (base)
      - pad_spacing.rst
-     - v1.2's sign-off on the corrected pad spacing database (base_eco_ant_pad): SIGNOFF PASS crombec, 29 checks, every own check PASS (pad-drc among them); the slot-order ECO and its routed repair on it (base_eco_ant_pad_order_fix): SIGNOFF PASS crombec_slot_order, 30 checks, every own check PASS, and its release run SIGNOFF PASS crombec_slot_order, 31 checks (release v1.5); hand-off views written
+     - v1.2's sign-off on the corrected pad spacing database (base_eco_ant_pad): SIGNOFF PASS crombec, 29 checks, every own check PASS (pad-drc among them); the slot-order ECO and its routed repair on it (base_eco_ant_pad_order_fix): SIGNOFF PASS crombec_slot_order, 30 checks, every own check PASS, and its release run SIGNOFF PASS crombec_slot_order, 31 checks (release v1.5); v1.2 on base_eco_ant_pad with --release SIGNOFF PASS crombec, 30 checks; hand-off views written
      - 54,156 (ECO netlist 54,289 in sign-off)
      - +0.199 (base_eco_ant_pad_order_fix sign-off, func, slow; base_eco_ant_pad +0.200)
      - 0

@@ -22,7 +22,7 @@ runs/ (runs/runs.rst lists them).
 | v1.2 (tag) | a494b05 (flow at 96ec624) | run16_eco_ant; run17_eco_ant and rel13_eco_ant rebuild it figure for figure | `SIGNOFF PASS crombec: 30 passed` (`--release` on run16_eco_ant, runs/sixth_signoff.rst) | the released chip |
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
 | v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
-| v1.5 (tag), pad spacing | b364c8b (release run), tag on the commit that records it | base_eco_ant_pad_order_fix: v1.2 rebuilt (run 21, base_eco_ant), the pad spacing ECO on it (`make pad-space`, base_eco_ant_pad), then v1.4's ECO and routed repair on that (run 22); runs/pad_spacing.rst, picture runs/base_eco_ant_pad_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on base_eco_ant_pad_order_fix, runs/pad_spacing.rst); with `--record`, `SIGNOFF PASS crombec_slot_order: 30 passed` and every own check passes, pad-drc among them; v1.2 on base_eco_ant_pad: `SIGNOFF PASS crombec: 29 passed`, every own check passes | v1.4's logic; no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads and supply pins, 4 I/O fillers removed and 17 added |
+| v1.5 (tag), pad spacing | b364c8b (release run), tag on the commit that records it | base_eco_ant_pad_order_fix: v1.2 rebuilt (run 21, base_eco_ant), the pad spacing ECO on it (`make pad-space`, base_eco_ant_pad), then v1.4's ECO and routed repair on that (run 22); runs/pad_spacing.rst, picture runs/base_eco_ant_pad_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on base_eco_ant_pad_order_fix, runs/pad_spacing.rst); with `--record`, `SIGNOFF PASS crombec_slot_order: 30 passed` and every own check passes, pad-drc among them; v1.2 on base_eco_ant_pad: `SIGNOFF PASS crombec: 29 passed`, every own check passes, and with `--release` `SIGNOFF PASS crombec: 30 passed` (runs/excerpts/base_eco_ant_pad_release_summary.txt) | v1.4's logic; no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads and supply pins, 4 I/O fillers removed and 17 added |
 
 The layouts of v1.2, v1.3 and v1.4 as released share one pad ring, which
 breaks two of the kit's rules, Cnt.b (contact space) and TV2.b (TopVia2
@@ -94,9 +94,10 @@ handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-1,897 s (31.6 minutes) on a clean clone of commit 4bc3777 with an empty
-HOME, beside the slot-order revision's routed repair and sign-off in run
-22; the commits after it change documents and run records only.
+2,184 s (36.4 minutes) on a clean clone of commit 77ae497 with an empty
+HOME, beside v1.2's release run in run 22 (and in 1,897 s on 4bc3777,
+beside the slot-order repair and sign-off); the commits after it change
+documents and run records only.
 
 ## Test command
 
