@@ -94,10 +94,10 @@ handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,184 s (36.4 minutes) on a clean clone of commit 77ae497 with an empty
-HOME, beside v1.2's release run in run 22 (and in 1,897 s on 4bc3777,
-beside the slot-order repair and sign-off); the commits after it change
-documents and run records only.
+2,053 s (34.2 minutes) on a clean clone of commit 9b4b108 with an empty
+HOME, alone on the machine (and in 2,184 s on 77ae497 beside v1.2's
+release run, 1,897 s on 4bc3777 beside the slot-order repair and sign-off,
+all in run 22); the commits after it change documents only.
 
 ## Test command
 
