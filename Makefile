@@ -128,14 +128,18 @@ eco-antenna:
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ANTENNA_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(ANTENNA_VARIANT)
 
-# PAD SPACING ECO
+# PAD AND RING SPACING ECO
 
 # The last antenna ECO's database with a 1 um I/O filler on each side of
 # every sg13g2_IOPadIOVdd that abutted a pad (flow/pad_spacing.py): the
 # kit's IOVdd pad breaks Cnt.b and TV2.b against its neighbours, which
-# sign-off's drc does not read inside pads (make pad-drc does). Only I/O
-# supply pads, their bond pads and I/O fillers change, on a variant of its
-# own; the finish, GDS and seal ring and fill follow.
+# sign-off's drc does not read inside pads (make pad-drc does). Then the
+# core ring's TopMetal2 sides, 10 um wide and 2 um apart as flow/pdn.tcl
+# draws them, are narrowed to 8.5 um and 5.0 um apart with their TopVia2
+# arrays (flow/ring_spacing.py), as the kit's recommended rule TM2.bR asks
+# (make top-metal-drc). Only I/O supply pads, their bond pads, I/O fillers
+# and the core ring's TopMetal2 sides and TopVia2 arrays change, on a
+# variant of its own; the finish, GDS and seal ring and fill follow.
 PAD_BASE ?= $(FLOW_VARIANT)_eco_ant
 PAD_VARIANT ?= $(PAD_BASE)_pad
 PAD_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/crombec/$(PAD_BASE)
@@ -151,10 +155,14 @@ pad-space:
 	cp $(PAD_SOURCE)/6_1_fill.sdc $(PAD_RESULTS)/6_1_fill.sdc
 	cp $(PAD_SOURCE)/1_2_yosys.v $(PAD_SOURCE)/1_synth.sdc $(PAD_RESULTS)/
 	cp $(WORK_HOME)/reports/ihp-sg13g2/crombec/$(PAD_BASE)/scan_chains.rpt $(PAD_REPORTS)/
-	PAD_IN=$(PAD_RESULTS)/6_0_pad_in.odb PAD_OUT=$(PAD_RESULTS)/6_1_fill.odb \
+	PAD_IN=$(PAD_RESULTS)/6_0_pad_in.odb PAD_OUT=$(PAD_RESULTS)/6_0_pad_spaced.odb \
 		openroad -python -exit flow/pad_spacing.py > $(PAD_LOGS)/6_0_pad_spacing.log 2>&1 \
 		|| { grep "^pad spacing" $(PAD_LOGS)/6_0_pad_spacing.log; tail -5 $(PAD_LOGS)/6_0_pad_spacing.log; exit 1; }
 	grep "^pad spacing" $(PAD_LOGS)/6_0_pad_spacing.log
+	RING_IN=$(PAD_RESULTS)/6_0_pad_spaced.odb RING_OUT=$(PAD_RESULTS)/6_1_fill.odb \
+		openroad -python -exit flow/ring_spacing.py > $(PAD_LOGS)/6_0_ring_spacing.log 2>&1 \
+		|| { grep "^ring spacing" $(PAD_LOGS)/6_0_ring_spacing.log; tail -5 $(PAD_LOGS)/6_0_ring_spacing.log; exit 1; }
+	grep -E "^ring spacing: .*(segment|narrowed)" $(PAD_LOGS)/6_0_ring_spacing.log
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(PAD_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(PAD_VARIANT)
@@ -169,6 +177,18 @@ pad-drc:
 	$(PYTHON_EXE) flow/pad_drc.py $(CHIP_GDS) --top crombec_top --out $(ORFS_REPORTS)/pad_drc \
 		--jobs $(PAD_DRC_JOBS) > $(ORFS_LOGS)/pad_drc.log 2>&1; status=$$?; \
 		grep "^pad drc" $(ORFS_LOGS)/pad_drc.log; exit $$status
+
+# The kit's run_drc.py tables topmetal1, topvia2 and topmetal2 with its
+# recommended rules, and TM2.bR measured by flow/top_metal_drc.py, on the
+# chip's GDS: sign-off's drc reports no recommended rule, and the kit's
+# deck does not find TM2.bR (check-ring shows both).
+TOP_METAL_DRC_JOBS ?= 3
+
+.PHONY: top-metal-drc
+top-metal-drc:
+	$(PYTHON_EXE) flow/top_metal_drc.py $(CHIP_GDS) --top crombec_top --out $(ORFS_REPORTS)/top_metal_drc \
+		--jobs $(TOP_METAL_DRC_JOBS) > $(ORFS_LOGS)/top_metal_drc.log 2>&1; status=$$?; \
+		grep "^top metal drc" $(ORFS_LOGS)/top_metal_drc.log | grep -v "drew"; exit $$status
 
 # HAND-OFF VIEWS
 
@@ -272,7 +292,7 @@ SIGNOFF_CORES ?= 11
 BASE_SIGNOFF_CORES = 8
 SLOT_SIGNOFF_CORES = 11
 SIGNOFF_VARIANT = $(FLOW_VARIANT)_eco_ant_pad
-OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc
+OWN_CHECKS = utilization scan-wire scan-check-routed scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc top-metal-drc
 
 .PHONY: signoff signoff-checks scan-check-routed xcheck-netlist
 signoff:
@@ -381,7 +401,7 @@ SIGNOFF_CONFIG = signoff/crombec.toml
 
 .PHONY: check check-model check-bench check-place check-early check-floorplan check-scan xcheck check-handoff check-pad-pairs
 
-check: check-model check-bench check-slot-order check-place check-early check-floorplan check-scan xcheck check-handoff check-pad-pairs
+check: check-model check-bench check-slot-order check-place check-early check-floorplan check-scan xcheck check-handoff check-pad-pairs check-ring
 
 check-model:
 	python3 model/test_model.py
@@ -437,6 +457,31 @@ check-pad-pairs:
 				--expect-fail $$expect || exit 1; \
 		fi; \
 	done < $(PAD_ROWS_DIR)/rows.txt
+
+# The ring spacing ECO on the placed database's core ring, which the
+# floorplan draws as the routed chip has it: the ring's TopMetal1, TopVia2
+# and TopMetal2 shapes as drawn must fail top_metal_drc.py with TM2.bR, and
+# as the ECO leaves them must pass it.
+RING_CHECK_DIR = build/ring_check
+
+.PHONY: check-ring
+check-ring:
+	rm -rf $(RING_CHECK_DIR)
+	mkdir -p $(RING_CHECK_DIR)
+	RING_IN=$(ORFS_RESULTS)/3_place.odb RING_OUT=$(RING_CHECK_DIR)/ring.odb \
+		openroad -python -exit flow/ring_spacing.py > $(RING_CHECK_DIR)/ring_spacing.log 2>&1 \
+		|| { grep "^ring spacing" $(RING_CHECK_DIR)/ring_spacing.log; tail -5 $(RING_CHECK_DIR)/ring_spacing.log; exit 1; }
+	grep -E "^ring spacing: .*(segment|narrowed)" $(RING_CHECK_DIR)/ring_spacing.log
+	for case in drawn:$(ORFS_RESULTS)/3_place.odb spaced:$(RING_CHECK_DIR)/ring.odb; do \
+		SHAPES_DB=$${case#*:} SHAPES_OUT=$(RING_CHECK_DIR)/$${case%%:*}.txt \
+			openroad -python -exit flow/ring_shapes.py > $(RING_CHECK_DIR)/$${case%%:*}_shapes.log 2>&1 \
+			|| { tail -5 $(RING_CHECK_DIR)/$${case%%:*}_shapes.log; exit 1; }; \
+		grep "^ring shapes" $(RING_CHECK_DIR)/$${case%%:*}_shapes.log; \
+	done
+	$(PYTHON_EXE) flow/top_metal_drc.py --boxes $(RING_CHECK_DIR)/drawn.txt --out $(RING_CHECK_DIR)/drawn \
+		--jobs $(TOP_METAL_DRC_JOBS) --expect-fail TM2.bR
+	$(PYTHON_EXE) flow/top_metal_drc.py --boxes $(RING_CHECK_DIR)/spaced.txt --out $(RING_CHECK_DIR)/spaced \
+		--jobs $(TOP_METAL_DRC_JOBS)
 
 # SLOT RECOVERY ECO (revision v1.3)
 
