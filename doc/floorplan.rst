@@ -106,7 +106,15 @@ Power grid
 ==========
 
 The core ring is on TopMetal1 and TopMetal2 and joins the five VDD and five
-VSS pads. TopMetal1 and TopMetal2 straps cross the core; Metal1 rails run
+VSS pads. flow/pdn.tcl draws it as two rings of 10 um with 2 um between
+them, VDD outside, TopMetal2 on the south and north sides and TopMetal1 on
+the west and east sides. Two TopMetal2 lines that wide and that close break
+the kit's recommended rule TM2.bR (5.0 um beside a line wider than 5.0 um
+over more than 50 um), so the ring spacing ECO on the routed database
+(flow/ring_spacing.py, in ``make pad-space``) narrows both TopMetal2 sides
+to 8.5 um on their facing edges, 5.0 um apart, and draws their TopVia2
+arrays again with one row fewer; the ring's outline and its TopMetal1
+sides, 2 um apart, stay (TopMetal1 has no such rule). TopMetal1 and TopMetal2 straps cross the core; Metal1 rails run
 along the rows. Over each macro, Metal5 straps cross its Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins (the macro grid), since the stock grid does
 not reach them. Signals use Metal1 to Metal5.

@@ -177,7 +177,7 @@ passing (runs/sixth_signoff.rst). Setup, hold, recovery and removal are met
 in every mode and corner, slew, capacitance, fanout and clock slew have no
 miss, no net breaks the antenna rule, and DRC and LVS pass. What stays open
 against the project's own budgets (core_clk skew, vin_clk against core_clk's
-mean) is listed in the README under "Open".
+mean) is listed in the README under "Known issues".
 
 Release v1.3, the slot-recovery revision, is a functional ECO on v1.2's
 database (run17_eco_ant_slot_b): its release run on the configuration

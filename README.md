@@ -117,19 +117,27 @@ signoff/crombec_slot_order.toml; and the pad ring check (flow/pad_drc.py)
 on two rows of the kit's I/O cells built from tests/cases/pad_rows.txt,
 the chip's east runs with their pads abutting, which must fail with Cnt.b
 and TV2.b, and with the pad spacing ECO's 1 um fillers, which must pass
-(`check-pad-pairs`).
+(`check-pad-pairs`); and the top metal check (flow/top_metal_drc.py) on the
+core ring of the placed database, which must fail with TM2.bR as
+flow/pdn.tcl draws it and pass once flow/ring_spacing.py has narrowed its
+TopMetal2 sides (`check-ring`).
 
 `make signoff` builds v1.2 from this checkout (`synth floorplan place cts
-route final gds`, `eco`, `eco-antenna`, and the pad spacing ECO
+route final gds`, `eco`, `eco-antenna`, and the pad and ring spacing ECO
 `pad-space`, into BASE_eco_ant_pad), then runs v1.2's sign-off with
 `--record` and its own checks beside the slot-order ECO (`slot-order`),
 then the routed repair of the ECO (`slot-order-repair`, alone), and then
 the repaired database's sign-off and own checks; it fails when either
 sign-off fails. The own checks are `utilization scan-wire scan-check-routed
-scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc`; `pad-drc`
+scan-sim capture-sim xcheck-netlist mbist-sim mbist-drop pad-drc
+top-metal-drc`; `pad-drc`
 runs the kit's ihp-sg13g2.drc and run_drc.py (with the extra rules of
 sg13g2_maximal.drc) on the pad ring cut out of the chip's GDS, which
-sign-off's drc cannot judge inside the kit's pads (runs/pad_spacing.rst).
+sign-off's drc cannot judge inside the kit's pads (runs/pad_spacing.rst);
+`top-metal-drc` runs the kit's run_drc.py tables topmetal1, topvia2 and
+topmetal2 with the kit's recommended rules on the whole GDS and measures
+TM2.bR on its TopMetal2 layer, a recommended rule that neither sign-off's
+drc nor the kit's deck reports (runs/ring_spacing.rst).
 Other targets:
 `route-trial`, `spi-timing`, `slot-order SLOT_ORDER_BASE=BASE` (into
 `BASE_order`, where BASE is v1.2's final variant after the pad spacing
@@ -171,7 +179,7 @@ base=BASE -D variant=BASE_order_fix`.
 | antenna | kit rule | no net over the rule | base_eco_ant_pad_order_fix sign-off |
 | ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,346 nets rerouted, against v1.2 with the pad spacing (base_eco_ant_pad); ports, pins, pin order and outline frozen, every other cell in place | base_eco_ant_pad_order_fix sign-off, frozen and goals |
 
-## Open
+## Known issues
 
 - v1.2, v1.3 and v1.4 as released (their tags and databases) keep the
   pad ring faults, Cnt.b and TV2.b where an IOVdd pad abuts another pad;
