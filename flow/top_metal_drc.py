@@ -160,9 +160,12 @@ def main():
     text = open(log, errors="replace").read()
     if "Total DRC Run time" not in text:
         fail(f"run_drc.py did not finish (exit {status}); see {log}")
-    error = re.search(r"^.*(ERROR|Error|exception).*$", text, re.M)
-    if error:
-        fail(f"run_drc.py: {error.group(0)[:200]}; see {log}")
+    # run_drc.py prints its verdict on found markers at the ERROR level;
+    # the markers are counted from its report below. Any other error fails.
+    verdict = re.compile(r"\| ERROR +\| (=+|.*Violations were detected.*|Violated rules are : .*)$")
+    for line in text.splitlines():
+        if re.search(r"ERROR|Error|exception", line) and not verdict.search(line):
+            fail(f"run_drc.py: {line[:200]}; see {log}")
     names = os.listdir(run_dir)
     for table in TABLES:
         if not any(name.endswith(f"_{table}.log") for name in names):
