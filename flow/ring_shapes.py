@@ -1,5 +1,6 @@
 # Writes the TopMetal1, TopVia2 and TopMetal2 shapes of the supply nets'
-# special wires (core ring, stripes and pad straps) of a database as text,
+# special wires (core ring, stripes and pad straps) and of the supply ports'
+# pin boxes (which the GDS draws as metal) of a database as text,
 # one shape per line: layer name and box in database units, after a line
 # "dbu N". flow/top_metal_drc.py --boxes draws them into a GDS, so that the
 # kit's top metal rules can be run on the core ring of a placed database
@@ -40,6 +41,16 @@ with open(os.environ["SHAPES_OUT"], "w") as out:
                         continue
                     out.write(f"{layer.getName()} {x0} {y0} {x1} {y1}\n")
                     count[layer.getName()] += 1
+    # The supply ports' pin boxes, which the GDS draws as metal too.
+    for name in NETS:
+        bterm = block.findBTerm(name)
+        for bpin in (bterm.getBPins() if bterm is not None else []):
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in LAYERS:
+                    continue
+                out.write(f"{layer.getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+                count[layer.getName()] += 1
 if count["TopMetal2"] == 0 or count["TopVia2"] == 0:
     print(f"ring shapes: FAIL no TopMetal2 or TopVia2 shape in {os.environ['SHAPES_DB']}")
     sys.exit(1)

@@ -15,7 +15,9 @@
 # 8.5 um wide and 5.0 um apart. Each TopVia2 array on a changed segment
 # (ring corners and the ends of the TopMetal1 stripes) is drawn again with
 # as many rows as fit in what remains of the crossing, at the kit's least
-# TopMetal2 enclosure of TopVia2 or more, centred on it. Nothing else in the
+# TopMetal2 enclosure of TopVia2 or more, centred on it, and each pin box
+# of the supply port that pdngen gave the segment (-pins) takes the
+# segment's new shape, since the GDS draws pin boxes as metal. Nothing else in the
 # database changes: the TopMetal1 sides of the ring, the stripes, the pad
 # straps, the cells and the routing stay as they were.
 #
@@ -153,6 +155,7 @@ def via_name(params, width, height):
 
 
 vias_redrawn = 0
+pin_boxes_moved = 0
 for index in changed:
     net, swire, sbox = segments[index]
     old = box_of(sbox)
@@ -217,6 +220,20 @@ for index in changed:
         vias_redrawn += 1
         print(f"ring spacing: {net.getName()} TopVia2 array at ({um(centre_x):.2f}, {um(centre_y):.2f}) "
               f"{params.getNumCutRows()}x{params.getNumCutCols()} -> {rows}x{cols} cuts")
+    # The supply port's pin boxes that pdngen gave the ring (-pins) follow it.
+    bterm = block.findBTerm(net.getName())
+    pins_moved = 0
+    for bpin in (bterm.getBPins() if bterm is not None else []):
+        for pin_box in list(bpin.getBoxes()):
+            if pin_box.getTechLayer() is None or pin_box.getTechLayer().getName() != LAYER:
+                continue
+            if [pin_box.xMin(), pin_box.yMin(), pin_box.xMax(), pin_box.yMax()] != old:
+                continue
+            pin_layer = pin_box.getTechLayer()
+            odb.dbBox_destroy(pin_box)
+            odb.dbBox.create(bpin, pin_layer, new[0], new[1], new[2], new[3])
+            pins_moved += 1
+    pin_boxes_moved += pins_moved
     wire_type = sbox.getWireShapeType()
     direction = sbox.getDirection()
     layer = sbox.getTechLayer()
@@ -237,6 +254,21 @@ for i, (net_a, _, sbox_a) in enumerate(after):
         if run > dbu_of(RUN) and gap < dbu_of(SPACE):
             fail(f"{net_a.getName()} and {net_b.getName()} ring segments still {um(gap):.2f} um apart")
 
+# No pin box of a supply port may stay closer than SPACE to the other net's ring.
+for name in NETS:
+    bterm = block.findBTerm(name)
+    for bpin in (bterm.getBPins() if bterm is not None else []):
+        for pin_box in bpin.getBoxes():
+            if pin_box.getTechLayer() is None or pin_box.getTechLayer().getName() != LAYER:
+                continue
+            for net_a, _, sbox_a in after:
+                if net_a.getName() == name:
+                    continue
+                found = facing([pin_box.xMin(), pin_box.yMin(), pin_box.xMax(), pin_box.yMax()], box_of(sbox_a))
+                if found and found[2] > dbu_of(RUN) and found[1] < dbu_of(SPACE):
+                    fail(f"{name} pin box {[um(v) for v in (pin_box.xMin(), pin_box.yMin(), pin_box.xMax(), pin_box.yMax())]} "
+                         f"still {um(found[1]):.2f} um from the {net_a.getName()} ring")
+
 print(f"ring spacing: {len(changed)} {LAYER} ring segments narrowed in {pairs} pairs, "
-      f"{vias_redrawn} TopVia2 arrays redrawn")
+      f"{vias_redrawn} TopVia2 arrays redrawn, {pin_boxes_moved} supply pin boxes on them redrawn")
 odb.write_db(db, os.environ["RING_OUT"])
