@@ -297,6 +297,17 @@ DRC wait for the tree and the router.
      - 0 (sign-off drc and make pad-drc on both databases)
      - 1.295
      - 53.0% routed
+   * - 23 (base)
+     - ring_spacing.rst
+     - v1.2 rebuilt at 8 threads from an empty build folder (base and base_eco_ant byte for byte as in runs 20 and 21); the pad and ring spacing ECO (base_eco_ant_pad): the core ring's TopMetal2 sides narrowed to 8.5 um, 5.0 um apart, with 84 TopVia2 arrays and 4 supply pin boxes redrawn; make top-metal-drc FAIL on base (TM2.bR 2, TV2.b 44), PASS on base_eco_ant_pad; no sign-off on it yet
+     - 54,156
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - TM2.bR 2 on base (make top-metal-drc); sign-off's drc not run
+     - not measured
+     - not measured
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

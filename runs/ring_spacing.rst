@@ -1,0 +1,140 @@
+==========================================
+Run 23: core ring spacing (TM2.bR)
+==========================================
+
+The core ring of flow/pdn.tcl breaks the kit's recommended rule TM2.bR,
+which neither sign-off's drc nor the kit's own deck reports. This record
+covers the fault, the check that finds it (``make top-metal-drc``, ``make
+check-ring``), the ECO on the routed database that removes it (in ``make
+pad-space``) and run 23, which rebuilt v1.2 from an empty build folder on
+2026-12-29 with the Makefile's thread counts (``NUM_CORES`` 8) and applied
+the pad and ring spacing ECO. Neither revision has been signed off on the
+ring spacing database yet (see "Open"). Run 23's
+variants are named after the Makefile's default ``FLOW_VARIANT``, ``base``.
+
+The fault
+=========
+
+TM2.bR: the space beside a TopMetal2 line wider than 5.0 um, where the two
+run side by side for more than 50.0 um, is at least 5.0 um. flow/pdn.tcl
+draws the core ring as two rings of 10 um with 2 um between them
+(``add_pdn_ring -widths 10.0 -spacings 2.0``), VDD outside, TopMetal2 on
+the south and north sides and TopMetal1 on the west and east sides. On the
+south side the VDD segment spans y = 332.6 to 342.6 um and the VSS segment
+344.6 to 354.6 um, facing each other over 1,473 um; on the north side the
+VSS segment spans 3281.76 to 3291.76 um and the VDD segment 3293.76 to
+3303.76 um. Each side is one TM2.bR marker, centred at (1078.32, 343.60)
+and (1078.32, 3292.76) um. TopMetal1 has no such rule; its sides keep
+their 2 um (TM1.b asks for 1.64 um).
+
+The check
+=========
+
+Sign-off's drc runs the kit's rules without the recommended ones. The
+kit's run_drc.py runs them by default, but its TM2.bR is a two-layer
+separation of TopMetal2 against its own part wider than 5.0 um, and that
+finds nothing here: on two TopMetal2 lines of 300 x 10 um 2 um apart, and
+on the ring of run 23's placed database, run_drc.py's topmetal2 table
+executes TM2.bR and reports no marker (seen on 2026-12-29 with the kit in
+$PDK_ROOT and KLayout 0.30.8).
+
+flow/top_metal_drc.py therefore does two things on a GDS. It runs the
+kit's run_drc.py with the tables topmetal1, topvia2 and topmetal2 (the
+layers that the core ring and the ECO draw on), recommended rules on, on
+the whole GDS in the deck's deep mode, and it measures TM2.bR on the
+flattened TopMetal2 layer: the wide part is what an opening by 2.5 um
+keeps, and a marker is each pair of facing edges less than 5.0 um apart
+with a projection of more than 50.0 um of which one edge lies on the wide
+part. Every marker fails the check, inside cells too; a deck that does not
+finish, prints an error or writes no report fails it.
+
+- ``make top-metal-drc`` runs it on the chip's filled GDS; it is one of the
+  own checks of every sign-off run (``OWN_CHECKS``).
+- ``make check-ring`` (part of ``make check``) runs flow/ring_spacing.py on
+  the placed database, whose core ring the floorplan draws as the routed
+  chip has it, writes the ring's TopMetal1, TopVia2 and TopMetal2 shapes
+  before and after (flow/ring_shapes.py) and requires the first to fail
+  with TM2.bR and the second to pass. On run 23's placed database (commit
+  d5b80a5, 17.6 s): the ring as drawn gave the two markers above and
+  ``the kit's run_drc.py reports no TM2.bR``; the ring after the ECO gave
+  none and passed.
+
+The ECO
+=======
+
+flow/ring_spacing.py reads the routed database and finds every pair of
+TopMetal2 ring segments of different nets that run side by side for more
+than 50 um closer than 5.0 um, with at least one wider than 5.0 um. It
+pulls back both facing edges by half of what is missing (1.5 um each), so
+that each segment keeps its outer edge and the ring its outline: the
+TopMetal2 sides become 8.5 um wide and 5.0 um apart. Each TopVia2 array of
+the segment's net inside the old segment that the new one no longer covers
+is drawn again, centred on what remains of the crossing, with as many rows
+as fit at the kit's least enclosure of 0.5 um: the 76 arrays at the ends of
+the TopMetal1 stripes go from 5 x 2 to 4 x 2 cuts, the 8 at the ring's
+corners from 5 x 5 to 4 x 5. It stops with an error where a segment would
+be narrower than 2 um, where no cut fits or where a redrawn array would
+leave its crossing, and it measures the pairs again after the change.
+Nothing else changes: the TopMetal1 sides, the stripes, the pad straps,
+the cells and the routing stay as they were. pdngen also gives the VDD and
+VSS ports pin boxes equal to the ring segments (``-pins``), and the GDS
+draws pin boxes as metal, so the ECO redraws the four pin boxes on the
+changed segments with them and fails if a supply pin box stays closer than
+5.0 um to the other net's ring. ``make pad-space`` runs it after the pad
+spacing (flow/pad_spacing.py), on the same variant.
+
+Run 23
+======
+
+- ``make synth floorplan place cts route final gds`` (``FLOW_VARIANT``
+  base, ``NUM_CORES`` 8) from 14:35 to 17:05 UTC from a new checkout of
+  1615121 with an empty build folder, beside the trials above and two
+  ``.ci/run`` runs. The first 16 hex digits of the SHA-256 of base's
+  6_final.def and 6_final.v are 75edf48366b9b863 and 1ddcc55679c2f501, as
+  in runs 20 and 21: v1.2's flow database byte for byte.
+- ``make top-metal-drc FLOW_VARIANT=base`` on its filled GDS (commit
+  1011d87, 1 min 33 s at 3 jobs): TM2.bR 2 markers at (1078.32, 343.60)
+  and (1078.32, 3292.76) um, the kit's run_drc.py reporting no TM2.bR, and
+  run_drc.py's TV2.b 44 markers at the pad abutments (the pad spacing
+  fault, runs/pad_spacing.rst): FAIL
+  (runs/excerpts/run23_base_top_metal_drc.txt).
+- ``make eco ECO_BASE=base ECO_VARIANT=base_eco`` from 17:05 to 18:30 and
+  ``make eco-antenna ANTENNA_BASE=base_eco ANTENNA_VARIANT=base_eco_ant``
+  from 18:30 to 18:59. base_eco_ant's 6_final.def and 6_final.v begin
+  00596ecf1d1ac6db and 0a4520e8244f60f9, as in run 21: v1.2's final
+  database byte for byte.
+- ``make pad-space PAD_BASE=base_eco_ant PAD_VARIANT=base_eco_ant_pad``
+  with the ECO of commit 1011d87, 18:59 to 19:14: the pad spacing moved
+  five pads with their bond pads, removed 4 I/O fillers and added 17, as in
+  run 21; the ring spacing narrowed the four TopMetal2 ring segments (south
+  VDD 332.6 to 341.1 um, VSS 346.1 to 354.6 um; north VSS 3281.76 to
+  3290.26 um, VDD 3295.26 to 3303.76 um) and redrew 84 TopVia2 arrays.
+  ``make top-metal-drc`` on its GDS still counted TM2.bR twice at the same
+  places (TV2.b gone): that ECO left the supply ports' four pin boxes on
+  the ring at 10 um, and the GDS draws them. v1.2's sign-off, started on
+  this database at 19:14, was stopped at 19:40; it is not a result.
+- ``make pad-space`` again with the ECO of commit d433360, which redraws
+  the pin boxes, from 19:42 to 20:05 beside ``.ci/run``: the same pads, fillers, segments
+  and TopVia2 arrays, and 4 supply pin boxes redrawn. ``make
+  top-metal-drc FLOW_VARIANT=base_eco_ant_pad`` on its filled GDS (20:05 to
+  20:07): no TM2.bR pair and no marker of the kit's three tables, PASS
+  (runs/excerpts/run23_base_eco_ant_pad_top_metal_drc.txt).
+- ``.ci/run`` on clean clones: d5b80a5 exit 0 in 1,784 s, 1011d87 exit 0
+  in 1,638 s, d433360 exit 0 in 2,030 s (check-ring among them).
+
+Open
+====
+
+- v1.2's sign-off (``make signoff-checks FLOW_VARIANT=base_eco_ant_pad``)
+  has not run on the ring spacing database: the rebuild from an empty
+  build folder took the session up to 19:14 UTC, and the first sign-off ran
+  on the database whose pin boxes kept the fault. Sign-off's drc and lvs on
+  the redrawn TopVia2 arrays, the narrowed segments and pin boxes, and its
+  IR drop with 8.5 um TopMetal2 sides, are therefore not yet seen.
+- The slot-order revision has not been built on the ring spacing database
+  (``make slot-order``, ``slot-order-repair`` and its sign-off), so v1.5
+  as released keeps both TM2.bR markers, as v1.2 to v1.4 do.
+- make top-metal-drc measures TM2.bR on TopMetal2 only; of the kit's other
+  recommended rules, the bond pad rules are run on the pad ring by make
+  pad-drc, and MIM.gR and the npn substrate tie rules are not run on the
+  chip.

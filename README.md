@@ -46,6 +46,28 @@ revision on base_eco_ant_pad_order_fix, `SIGNOFF PASS crombec_slot_order:
 (runs/excerpts/base_eco_ant_pad_signoff_summary.txt,
 runs/excerpts/base_eco_ant_pad_order_fix_signoff_summary.txt).
 
+The core ring of v1.2 to v1.5 as released breaks the kit's recommended
+rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over more
+than 50 um), known here as `crombec:drc:rule/TM2.bR`: flow/pdn.tcl draws
+its TopMetal2 sides 10 um wide and 2 um apart, one marker on the south
+side at (1078.32, 343.60) um and one on the north side at (1078.32,
+3292.76) um. Sign-off's drc reports no recommended rule, and the kit's
+run_drc.py executes TM2.bR and finds nothing there (runs/ring_spacing.rst).
+`make top-metal-drc` runs the kit's top metal tables and measures TM2.bR
+itself; on run 23's rebuild of v1.2's flow database it counts both
+markers (and the pad abutments' TV2.b,
+runs/excerpts/run23_base_top_metal_drc.txt). `make pad-space` now also
+runs the ring spacing ECO (flow/ring_spacing.py), which narrows both
+TopMetal2 sides to 8.5 um, 5.0 um apart, with their TopVia2 arrays drawn
+again, and redraws the supply ports' pin boxes on them, so
+base_eco_ant_pad is now v1.2 with the pad and the ring spacing. Run 23
+(2026-12-29, runs/ring_spacing.rst) rebuilt v1.2 byte for byte from an
+empty build folder and applied it; `make top-metal-drc` then passed on base_eco_ant_pad's GDS
+(runs/excerpts/run23_base_eco_ant_pad_top_metal_drc.txt). Neither v1.2 nor
+the slot-order revision has been signed off on the ring spacing database
+yet, and the figures below, v1.5's, are of run 22's databases, without the
+ring spacing.
+
 v1.5 is the revision released, and the targets below are its figures:
 "base_eco_ant_pad_order_fix sign-off" and the make targets named there are
 `make signoff-checks` on commit 4bc3777 (2026-12-28, 00:31 to 01:45 UTC),
@@ -94,10 +116,10 @@ handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,053 s (34.2 minutes) on a clean clone of commit 9b4b108 with an empty
-HOME, alone on the machine (and in 2,184 s on 77ae497 beside v1.2's
-release run, 1,897 s on 4bc3777 beside the slot-order repair and sign-off,
-all in run 22); the commits after it change documents only.
+2,030 s (33.8 minutes) on a clean clone of commit d433360 with an empty
+HOME, beside run 23's pad and ring spacing ECO (and in 2,053 s on 9b4b108
+alone on the machine in run 22); the commits after it change documents
+only.
 
 ## Test command
 
@@ -175,12 +197,23 @@ base=BASE -D variant=BASE_order_fix`.
 | MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | base_eco_ant_pad_order_fix, `make mbist-sim` |
 | MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.88% VDD at 131.5 mW (group 0 0.98%, 0.87%) | base_eco_ant_pad_order_fix, `make mbist-drop` |
 | IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.615% VSS, 0.603% VDD at 110.6 mW (workload, typical corner) | base_eco_ant_pad_order_fix sign-off |
-| DRC, LVS | clean | sign-off's DRC (0 violations) and LVS pass; `make pad-drc` finds no counted marker in the pad ring, which sign-off's DRC does not read inside the kit's pads (v1.2, v1.3 and v1.4 as released break Cnt.b and TV2.b there at four IOVdd abutments: 123 and 88 markers in ihp-sg13g2.drc on v1.2's ring) | base_eco_ant_pad_order_fix sign-off and `make pad-drc`; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
+| DRC, LVS | clean | sign-off's DRC (0 violations) and LVS pass; `make pad-drc` finds no counted marker in the pad ring, which sign-off's DRC does not read inside the kit's pads (v1.2, v1.3 and v1.4 as released break Cnt.b and TV2.b there at four IOVdd abutments: 123 and 88 markers in ihp-sg13g2.drc on v1.2's ring); missed: the core ring breaks the kit's recommended TM2.bR twice (Known issues, `crombec:drc:rule/TM2.bR`) | base_eco_ant_pad_order_fix sign-off and `make pad-drc`; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
 | antenna | kit rule | no net over the rule | base_eco_ant_pad_order_fix sign-off |
 | ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,346 nets rerouted, against v1.2 with the pad spacing (base_eco_ant_pad); ports, pins, pin order and outline frozen, every other cell in place | base_eco_ant_pad_order_fix sign-off, frozen and goals |
 
 ## Known issues
 
+- `crombec:drc:rule/TM2.bR`: 2 markers, on the core ring's south and north
+  TopMetal2 sides at (1078.32, 343.60) and (1078.32, 3292.76) um, in v1.2
+  to v1.5 as released (their tags and databases) and in run 22's
+  databases, from which the targets' figures come. The ring spacing ECO in
+  `make pad-space` removes them (runs/ring_spacing.rst, run 23), but
+  neither v1.2 nor the slot-order revision has been signed off on its
+  database: sign-off's drc, lvs and IR drop have not yet judged the
+  narrowed ring, its redrawn TopVia2 arrays and pin boxes, and the
+  slot-order ECO and repair have not been run on it. Sign-off's drc does
+  not report the kit's recommended rules and the kit's deck does not find
+  TM2.bR; `make top-metal-drc` measures it on TopMetal2 only.
 - v1.2, v1.3 and v1.4 as released (their tags and databases) keep the
   pad ring faults, Cnt.b and TV2.b where an IOVdd pad abuts another pad;
   v1.5 and v1.2's base_eco_ant_pad have the pad spacing. v1.3 has not been
