@@ -119,6 +119,10 @@ Run 23
   top-metal-drc FLOW_VARIANT=base_eco_ant_pad`` on its filled GDS (20:05 to
   20:07): no TM2.bR pair and no marker of the kit's three tables, PASS
   (runs/excerpts/run23_base_eco_ant_pad_top_metal_drc.txt).
+- Layout picture of that database's 6_final.gds (flow/layout_picture.py,
+  600 pixels wide, 20:31): runs/run23_base_eco_ant_pad_layout.png. At that
+  scale the ring's 5.0 um gap is not resolved; the figures above come
+  from the database and the check.
 - ``.ci/run`` on clean clones: d5b80a5 exit 0 in 1,784 s, 1011d87 exit 0
   in 1,638 s, d433360 exit 0 in 2,030 s (check-ring among them).
 
