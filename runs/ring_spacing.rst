@@ -8,8 +8,8 @@ covers the fault, the check that finds it (``make top-metal-drc``, ``make
 check-ring``), the ECO on the routed database that removes it (in ``make
 pad-space``) and run 23, which rebuilt v1.2 from an empty build folder on
 2026-12-29 with the Makefile's thread counts (``NUM_CORES`` 8) and applied
-the pad and ring spacing ECO. Neither revision has been signed off on the
-ring spacing database yet (see "Open"). Run 23's
+the pad and ring spacing ECO, and v1.2's sign-off on that database. The
+slot-order revision on it is in "Open". Run 23's
 variants are named after the Makefile's default ``FLOW_VARIANT``, ``base``.
 
 The fault
@@ -126,15 +126,49 @@ Run 23
 - ``.ci/run`` on clean clones: d5b80a5 exit 0 in 1,784 s, 1011d87 exit 0
   in 1,638 s, d433360 exit 0 in 2,030 s (check-ring among them).
 
+v1.2 signed off with the ring spacing
+======================================
+
+v1.2's sign-off on run 23's base_eco_ant_pad (the database of the second
+``make pad-space`` above, unchanged since), ``signoff run
+signoff/crombec.toml -D variant=base_eco_ant_pad -j 11 --record --out
+build/signoff/base_eco_ant_pad`` (the command of ``make signoff-checks
+FLOW_VARIANT=base_eco_ant_pad SIGNOFF_CORES=11``), on commit edfdaa3 from
+21:39 to 22:46 UTC on 2026-12-29, from 22:10 beside ``make slot-order``
+(runs/excerpts/run23_base_eco_ant_pad_signoff_summary.txt):
+
+.. code-block:: text
+
+   PASS  grid         11 of 11 items passed, 247 s
+   PASS  ir           2 of 2 items passed, 1944 s
+   PASS  lvs          26 of 26 items passed, 2682 s
+   PASS  drc          3 of 3 items passed, 3965 s
+   SIGNOFF PASS crombec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's drc ran its 863 rules with 0 violations and found no shape of
+the database missing from the GDS, lvs passed with the redrawn TopVia2
+arrays and pin boxes, and grid found every supply connected. The IR drop
+at full load is 0.61508% on VSS (7.38 mV) and 0.6035% on VDD (7.24 mV),
+against a limit of 1.6%; run 22's v1.2 database, whose ring sides are
+10 um wide, read 0.61367% at most, so the narrower TopMetal2 sides add
+0.0014 points. The other figures are v1.2's as in run 22: setup
++0.19952 ns, hold +0.044876 ns, 110.48 mW, 58,610 synthesised cells,
+wire 4,226,401 um; ``--record`` wrote the same 15 figures to
+runs/signoff.csv, which is unchanged. The 892 Pad.fR markers where a bond
+pad meets its I/O cell were noted and not counted, as before.
+
+Every own check passed, each run with ``make CHECK
+FLOW_VARIANT=base_eco_ant_pad`` after the sign-off (22:46 to 23:48 UTC):
+utilization 53.0% (67,766 standard cells), scan wire 3.65%, the chains
+traced on the routed database, shift and capture on the final netlist,
+the four-state reset check, MBIST on the RTL and the final netlist, the
+MBIST drop (group 1: 1.02% VSS, 0.89% VDD; group 0: 0.98%, 0.88%; against
+2%), pad-drc with no counted marker, and top-metal-drc with no marker and
+no TM2.bR pair.
+
 Open
 ====
 
-- v1.2's sign-off (``make signoff-checks FLOW_VARIANT=base_eco_ant_pad``)
-  has not run on the ring spacing database: the rebuild from an empty
-  build folder took the session up to 19:14 UTC, and the first sign-off ran
-  on the database whose pin boxes kept the fault. Sign-off's drc and lvs on
-  the redrawn TopVia2 arrays, the narrowed segments and pin boxes, and its
-  IR drop with 8.5 um TopMetal2 sides, are therefore not yet seen.
 - The slot-order revision has not been built on the ring spacing database
   (``make slot-order``, ``slot-order-repair`` and its sign-off), so v1.5
   as released keeps both TM2.bR markers, as v1.2 to v1.4 do.
