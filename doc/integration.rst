@@ -209,6 +209,18 @@ passing, the pad ring check ``make pad-drc`` among them
 (runs/pad_spacing.rst). v1.2, v1.3 and v1.4 as released have the abutting
 pads, which break the kit's Cnt.b and TV2.b rules in the pad ring.
 
+The ring spacing revision (v1.6) is the same slot-order revision built on
+v1.2's database after the pad and the ring spacing ECO
+(base_eco_ant_pad_order_fix of run 23). Its logic, pins, pin order and pad
+ring are v1.5's; the core ring's TopMetal2 sides (south and north) are
+8.5 um wide and 5.0 um apart in place of 10 um and 2 um, with their TopVia2
+arrays and the supply ports' pin boxes on them drawn again, so that the ring
+meets the kit's recommended rule TM2.bR (doc/floorplan.rst, "Power grid").
+Its sign-off on signoff/crombec_slot_order.toml gave ``SIGNOFF PASS`` with
+every own check passing, ``make top-metal-drc`` among them
+(runs/ring_spacing.rst). v1.2 to v1.5 as released keep the 10 um sides,
+2 um apart, which break TM2.bR.
+
 MBIST power and drop on run16_eco_ant (``make mbist-drop``): 105.2 mW for
 the core in group 1 at the typical corner, 131.5 mW at 1.25 times, with a
 drop of 1.02% on VSS and 0.89% on VDD; the workload reads 88.8 mW by the

@@ -14,7 +14,7 @@ rtl/crombec_top.v instantiates them. The centre is the pad cell's centre
 along its edge, measured from the die's south-west corner in run 12's routed
 database (6_final.odb), with the 1 or 2 um by which the pad spacing ECO
 moves the I/O supply pads at the ends of the west and east runs
-(doc/floorplan.rst, "Pad ring"), as in release v1.5; in v1.2, v1.3 and
+(doc/floorplan.rst, "Pad ring"), as in releases v1.5 and v1.6; in v1.2, v1.3 and
 v1.4 as released those five pads abut their neighbours, 1 or 2 um from
 the centres given. Pad cells are 80 um wide and 180 um deep
 (doc/floorplan.rst). The signal pad of port ``p`` is instance ``u_pad_p``,

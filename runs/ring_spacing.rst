@@ -8,8 +8,8 @@ covers the fault, the check that finds it (``make top-metal-drc``, ``make
 check-ring``), the ECO on the routed database that removes it (in ``make
 pad-space``) and run 23, which rebuilt v1.2 from an empty build folder on
 2026-12-29 with the Makefile's thread counts (``NUM_CORES`` 8) and applied
-the pad and ring spacing ECO, and v1.2's sign-off on that database. The
-slot-order revision on it is in "Open". Run 23's
+the pad and ring spacing ECO, v1.2's sign-off on that database, and the
+slot-order revision built and signed off on it, release v1.6. Run 23's
 variants are named after the Makefile's default ``FLOW_VARIANT``, ``base``.
 
 The fault
@@ -166,12 +166,102 @@ MBIST drop (group 1: 1.02% VSS, 0.89% VDD; group 0: 0.98%, 0.88%; against
 2%), pad-drc with no counted marker, and top-metal-drc with no marker and
 no TM2.bR pair.
 
+The slot-order revision on the ring spacing database
+===================================================
+
+With the commands that ``make signoff`` runs after v1.2's sign-off is
+started, on the files of commit edfdaa3 (the later commits of the session
+change documents only):
+
+- ``make slot-order SLOT_ORDER_BASE=base_eco_ant_pad`` (12 threads, at
+  nice 5), 22:10 to 22:56 UTC on 2026-12-29, beside v1.2's sign-off: as in
+  run 22, 884 cells added and 1,014 removed by the patch, 4,402 decap cells
+  taken out and 3,749 put back, no old cell resized, 2,007 nets routed
+  again, 31 column diodes; its placement estimate read setup -1.807 ns
+  before repair_design and -0.279 ns after.
+- ``make slot-order-repair SLOT_ORDER_BASE=base_eco_ant_pad``, 22:57 to
+  23:45, beside v1.2's own checks (``make signoff`` runs it alone). As in
+  run 22: with sign-off's extraction of base_eco_ant_pad_order it started at
+  setup -2.846 ns (u_fetch ``state[4]`` to ``slot[2]``), made seven buffers
+  ``sg13g2_buf_4``, buffered the same two long nets, resized the same four
+  v1.2 fetch cells and added 9 cells; 4 nets over the antenna rule after
+  its routing were repaired in one round with 6 column diodes.
+
+The slot-order sign-off on the repaired database (``make signoff-checks
+FLOW_VARIANT=base_eco_ant_pad_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=base_eco_ant_pad" SIGNOFF_CORES=11``, 23:48 UTC on 2026-12-29 to
+01:02 on 2026-12-30, with its own checks;
+runs/excerpts/run23_base_eco_ant_pad_order_fix_signoff_summary.txt):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 368 s
+   PASS  ir           2 of 2 items passed, 1942 s
+   PASS  lvs          26 of 26 items passed, 3059 s
+   PASS  drc          3 of 3 items passed, 4413 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS crombec_slot_order: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal run 22's for the same revision without the ring spacing:
+setup +0.199361 ns (func, slow), hold +0.047744 ns (fast), 110.554 mW,
+wire 4,265,236 um, cell area 1,294,727 um2, 58,775 synthesised cells and
+0 DRC violations; ``--record`` wrote them to runs/signoff.csv, which is
+unchanged. The IR drop is 0.61658% on VSS and 0.60358% on VDD (run 22:
+0.615% and 0.603%). The frozen check against base_eco_ant_pad finds no
+change of ports, pins, pin order, outline or any other cell's place, and
+the goals check counts 1,015 cells added, 1,010 removed and 3,346 nets
+routed again, as in run 22. Every own check passed: utilization 53.0%,
+scan wire 3.65%, shift and capture on the final netlist, the four-state
+reset check, MBIST on the RTL and the final netlist, the MBIST drop (group
+1: 1.02% VSS, 0.89% VDD; group 0: 0.99%, 0.88%), pad-drc with no counted
+marker, and top-metal-drc with no marker and no TM2.bR pair.
+
+Hand-off views: ``make handoff FLOW_VARIANT=base_eco_ant_pad_order_fix
+SIGNOFF_CONFIG=signoff/crombec_slot_order.toml SIGNOFF_DEFINES="-D
+base=base_eco_ant_pad" NUM_CORES=3``, 23:58 to 00:07 UTC, beside the
+sign-off. The arc check passed in all three corners, and clock to
+``vout_rgb[0]`` at 1 pF is 5.727 ns slow, 3.512 ns typical and 2.429 ns
+fast, the same table values as run 22's
+(runs/excerpts/run23_base_eco_ant_pad_order_fix_handoff_arcs.txt). The GDS
+in build/handoff has the SHA-256 of the GDS that sign-off checked.
+
+Layout picture: ``$PYTHON_EXE eco/slot_recovery/layout_marks.py`` on the
+repaired database's 6_final.gds and its slot_eco_added.txt at 600 pixels
+(the script of ``make slot-order-picture``, written to a name of run 23
+so that v1.5's picture stays): runs/run23_base_eco_ant_pad_order_fix_layout.png,
+with the 1,052 cells added since v1.2 marked.
+
+Release
+-------
+
+``signoff run signoff/crombec_slot_order.toml --release -D
+base=base_eco_ant_pad -D variant=base_eco_ant_pad_order_fix -j 12 --out
+build/signoff/base_eco_ant_pad_order_fix_release``, started at 01:02 UTC on
+2026-12-30 on the files of commit fc39d0e (runs/signoff.csv as the
+sign-off above had written it) and ended at 01:41, beside ``.ci/run`` at
+nice 19, gave the same figures and:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 321 s
+   PASS  drc          3 of 3 items passed, 2285 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS crombec_slot_order: 31 passed; not applicable: rebuilt, levels, faults
+
+(runs/excerpts/run23_base_eco_ant_pad_order_fix_release_summary.txt).
+Release v1.6 is the slot-order revision on run 23's
+base_eco_ant_pad_order_fix, with the hand-off views above; v1.2 to v1.5
+stay tagged, with their core ring as it was. ``.ci/run`` on a clean clone
+of fc39d0e with an empty HOME: exit 0 in 2,130 s.
+
 Open
 ====
 
-- The slot-order revision has not been built on the ring spacing database
-  (``make slot-order``, ``slot-order-repair`` and its sign-off), so v1.5
-  as released keeps both TM2.bR markers, as v1.2 to v1.4 do.
+- v1.2 to v1.5 as released (their tags, and the databases of runs 16 to
+  22) keep both TM2.bR markers; flow/pdn.tcl still draws the ring as they
+  have it, so that make rebuilds v1.2's database, and the ring spacing is
+  an ECO on the routed database.
 - make top-metal-drc measures TM2.bR on TopMetal2 only; of the kit's other
   recommended rules, the bond pad rules are run on the pad ring by make
   pad-drc, and MIM.gR and the npn substrate tie rules are not run on the

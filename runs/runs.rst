@@ -299,15 +299,15 @@ DRC wait for the tree and the router.
      - 53.0% routed
    * - 23 (base)
      - ring_spacing.rst
-     - v1.2 rebuilt at 8 threads from an empty build folder (base and base_eco_ant byte for byte as in runs 20 and 21); the pad and ring spacing ECO (base_eco_ant_pad): the core ring's TopMetal2 sides narrowed to 8.5 um, 5.0 um apart, with 84 TopVia2 arrays and 4 supply pin boxes redrawn; make top-metal-drc FAIL on base (TM2.bR 2, TV2.b 44), PASS on base_eco_ant_pad; no sign-off on it yet
-     - 54,156
-     - not signed off
-     - not signed off
-     - not signed off
+     - v1.2 rebuilt at 8 threads from an empty build folder (base and base_eco_ant byte for byte as in runs 20 and 21); the pad and ring spacing ECO (base_eco_ant_pad): the core ring's TopMetal2 sides narrowed to 8.5 um, 5.0 um apart, with 84 TopVia2 arrays and 4 supply pin boxes redrawn; make top-metal-drc FAIL on base (TM2.bR 2, TV2.b 44), PASS on base_eco_ant_pad; v1.2's sign-off on it SIGNOFF PASS crombec, 29 checks, every own check PASS; the slot-order ECO and its routed repair on it (base_eco_ant_pad_order_fix): SIGNOFF PASS crombec_slot_order, 30 checks, every own check PASS (release v1.6); hand-off views written
+     - 54,156 (ECO netlist 54,289 in sign-off)
+     - +0.199 (base_eco_ant_pad_order_fix sign-off, func, slow; base_eco_ant_pad +0.200)
      - 0
-     - TM2.bR 2 on base (make top-metal-drc); sign-off's drc not run
-     - not measured
-     - not measured
+     - +0.048 (base_eco_ant_pad +0.045)
+     - 0
+     - 0 (sign-off drc, make pad-drc and make top-metal-drc on both ECO databases); TM2.bR 2 on base (make top-metal-drc)
+     - 1.295
+     - 53.0% routed
 
 Run 6's TNS is the flow SDC's test reset from ``vin_vsync`` into the reset
 pins (-1.63 ns worst), which the constraint named pins that the scan swap

@@ -8,7 +8,7 @@ overlay layers (sixteen descriptors, A8-with-color or ARGB4444 images in
 fixed delay. The core runs at 115.2 MHz with ten SRAM macros, full scan, an
 IEEE 1149.1 TAP and March C- MBIST.
 
-![Pad spacing revision, base_eco_ant_pad_order_fix (Metal2 to Metal4, the cells added since v1.2 in red)](runs/base_eco_ant_pad_order_fix_layout.png)
+![Ring spacing revision v1.6, run 23's base_eco_ant_pad_order_fix (Metal2 to Metal4, the cells added since v1.2 in red)](runs/run23_base_eco_ant_pad_order_fix_layout.png)
 
 The specification is doc/plan.rst, the ports and registers
 doc/interface.rst, the floorplan doc/floorplan.rst and the review
@@ -23,6 +23,7 @@ runs/ (runs/runs.rst lists them).
 | v1.3 (tag), slot-recovery | 6b27a28 (release run), tag on the commit that records it | run17_eco_ant_slot_b, a functional ECO on run17_eco_ant (runs/slot_eco.rst) | `SIGNOFF PASS crombec_slot_eco: 31 passed` (`--release` on run17_eco_ant_slot_b, runs/slot_eco.rst); every own check passes | a slot shows content again after a missed pixel (eco/slot_recovery/rtl.patch): 869 cells copied in, 994 removed, 120 repair buffers, no v1.2 cell moved |
 | v1.4 (tag), slot-order | ad51ead (release run), tag on the commit that records it | run20_eco_ant_order_fix: the functional ECO (`make slot-order`, run20_eco_ant_order) on run20_eco_ant, v1.2 rebuilt, then a routed repair of its new logic (`make slot-order-repair`); runs/slot_order.rst, picture runs/run20_eco_ant_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run20_eco_ant_order_fix, runs/slot_order.rst); every own check passes | v1.3's change and the fetch's span commands sent from the last slot down to slot 0 (eco/slot_order/rtl.patch): 1,015 cells added, 1,010 removed, 4 fetch cells resized; the hand-off Liberty written from the functional mode |
 | v1.5 (tag), pad spacing | b364c8b (release run), tag on the commit that records it | base_eco_ant_pad_order_fix: v1.2 rebuilt (run 21, base_eco_ant), the pad spacing ECO on it (`make pad-space`, base_eco_ant_pad), then v1.4's ECO and routed repair on that (run 22); runs/pad_spacing.rst, picture runs/base_eco_ant_pad_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on base_eco_ant_pad_order_fix, runs/pad_spacing.rst); with `--record`, `SIGNOFF PASS crombec_slot_order: 30 passed` and every own check passes, pad-drc among them; v1.2 on base_eco_ant_pad: `SIGNOFF PASS crombec: 29 passed`, every own check passes, and with `--release` `SIGNOFF PASS crombec: 30 passed` (runs/excerpts/base_eco_ant_pad_release_summary.txt) | v1.4's logic; no IOVdd pad abuts another pad: five I/O supply pads at the ends of the west and east video runs moved 1 or 2 um with their bond pads and supply pins, 4 I/O fillers removed and 17 added |
+| v1.6 (tag), ring spacing | fc39d0e (release run), tag on the commit that records it | base_eco_ant_pad_order_fix of run 23: v1.2 rebuilt byte for byte (base_eco_ant), the pad and ring spacing ECO on it (`make pad-space`, base_eco_ant_pad), then v1.4's ECO and routed repair on that; runs/ring_spacing.rst, picture runs/run23_base_eco_ant_pad_order_fix_layout.png | `SIGNOFF PASS crombec_slot_order: 31 passed` (`--release` on run 23's base_eco_ant_pad_order_fix, runs/excerpts/run23_base_eco_ant_pad_order_fix_release_summary.txt); with `--record`, `SIGNOFF PASS crombec_slot_order: 30 passed` and every own check passes, pad-drc and top-metal-drc among them; v1.2 on run 23's base_eco_ant_pad: `SIGNOFF PASS crombec: 29 passed`, every own check passes (runs/excerpts/run23_base_eco_ant_pad_signoff_summary.txt) | v1.5's logic and pad ring; the core ring's TopMetal2 sides 8.5 um wide and 5.0 um apart in place of 10 um and 2 um (TM2.bR), with 84 TopVia2 arrays and the 4 supply pin boxes on them redrawn |
 
 The layouts of v1.2, v1.3 and v1.4 as released share one pad ring, which
 breaks two of the kit's rules, Cnt.b (contact space) and TV2.b (TopVia2
@@ -56,24 +57,34 @@ run_drc.py executes TM2.bR and finds nothing there (runs/ring_spacing.rst).
 `make top-metal-drc` runs the kit's top metal tables and measures TM2.bR
 itself; on run 23's rebuild of v1.2's flow database it counts both
 markers (and the pad abutments' TV2.b,
-runs/excerpts/run23_base_top_metal_drc.txt). `make pad-space` now also
-runs the ring spacing ECO (flow/ring_spacing.py), which narrows both
-TopMetal2 sides to 8.5 um, 5.0 um apart, with their TopVia2 arrays drawn
-again, and redraws the supply ports' pin boxes on them, so
-base_eco_ant_pad is now v1.2 with the pad and the ring spacing. Run 23
-(2026-12-29, runs/ring_spacing.rst) rebuilt v1.2 byte for byte from an
-empty build folder and applied it; `make top-metal-drc` then passed on base_eco_ant_pad's GDS
-(runs/excerpts/run23_base_eco_ant_pad_top_metal_drc.txt). Neither v1.2 nor
-the slot-order revision has been signed off on the ring spacing database
-yet, and the figures below, v1.5's, are of run 22's databases, without the
-ring spacing.
+runs/excerpts/run23_base_top_metal_drc.txt). `make pad-space` also runs
+the ring spacing ECO (flow/ring_spacing.py), which narrows both TopMetal2
+sides to 8.5 um, 5.0 um apart, with their TopVia2 arrays drawn again, and
+redraws the supply ports' pin boxes on them, so base_eco_ant_pad is v1.2
+with the pad and the ring spacing. Run 23 (2026-12-29 and 30,
+runs/ring_spacing.rst) rebuilt v1.2 byte for byte from an empty build
+folder, applied it, and signed off both databases: v1.2 on
+base_eco_ant_pad, `SIGNOFF PASS crombec: 29 passed`, with v1.2's figures
+and an IR drop of 0.615% (run 22, with the 10 um sides: 0.614%), and the
+slot-order revision on base_eco_ant_pad_order_fix, `SIGNOFF PASS
+crombec_slot_order: 30 passed`, each with every own check passing,
+top-metal-drc among them
+(runs/excerpts/run23_base_eco_ant_pad_signoff_summary.txt,
+runs/excerpts/run23_base_eco_ant_pad_order_fix_signoff_summary.txt).
+Release v1.6 is that revision on that database.
 
-v1.5 is the revision released, and the targets below are its figures:
+v1.6 is the revision released, and the targets below are its figures:
 "base_eco_ant_pad_order_fix sign-off" and the make targets named there are
-`make signoff-checks` on commit 4bc3777 (2026-12-28, 00:31 to 01:45 UTC),
-whose figures the release run on b364c8b repeated (01:45 to 02:28 UTC,
+run 23's `make signoff-checks` on that database (commit edfdaa3,
+2026-12-29 23:48 to 2026-12-30 01:02 UTC), whose figures the release run
+on fc39d0e repeated (01:02 to 01:41 UTC,
 `SIGNOFF PASS crombec_slot_order: 31 passed`, record 17 of 17;
-runs/excerpts/base_eco_ant_pad_order_fix_release_summary.txt). Its logic is v1.4's. Its ECO takes v1.3's patches and the
+runs/excerpts/run23_base_eco_ant_pad_order_fix_release_summary.txt). v1.6 differs from v1.5 only in the core
+ring: the same ECO and repair gave the same cells, and its figures are
+v1.5's (runs 22 and 23 give the same setup, hold, power, wire length and
+cell area) but for the IR drop, 0.617% against 0.615% on VSS. v1.5's
+figures are of run 22's databases, without the ring spacing
+(runs/pad_spacing.rst). Its logic is v1.4's. Its ECO takes v1.3's patches and the
 slot-order patch onto v1.2's final database with the pad spacing in one
 step, not onto v1.3's database, and a routed repair with sign-off's
 extraction follows it, since the copied fetch gates drive long wires of
@@ -87,7 +98,7 @@ every own check passing (runs/excerpts/run20_eco_ant_order_fix_signoff_summary.t
 and the release run on it gave 31, record 17 of 17
 (runs/excerpts/run20_eco_ant_order_fix_release_summary.txt).
 `make signoff` has not run in one piece with the slot-order, repair and
-pad spacing steps; by the parts timed in runs 21 and 22 it takes about
+pad spacing steps; by the parts timed in runs 21 to 23 it takes about
 7 h 30 min. The slot_order bench
 run fails at eight slots without the patch and passes at six, seven and
 eight with it; the strict recovery run passes on v1.3 and the v1.4 RTL and
@@ -105,19 +116,20 @@ own from the functional mode's SDC, as the SDC hand-off resolves it
 (`test_mode` and `mbist_mode` held at 0), without its `set_driving_cell`
 lines, so that no arc carries the board driver's delay; `make handoff`
 fails if any corner's model has an arc from `vin_de` or `vin_vsync` to
-`core_clk`. v1.5's views were written from base_eco_ant_pad_order_fix
-beside its sign-off (2026-12-28, 00:35 to 00:44 UTC): the slow, typical
-and fast models have no such arc, only the setup and hold arcs of both pins to
+`core_clk`. v1.6's views were written from run 23's
+base_eco_ant_pad_order_fix beside its sign-off (2026-12-29 23:58 to
+2026-12-30 00:07 UTC): the slow, typical and fast models have no such arc, only the setup and hold arcs of both pins to
 `vin_clk`, and the fast model has the fast corner's delays (clock to
 `vout_rgb[0]` 2.43 ns at 1 pF, against 5.73 ns in the slow model;
-runs/excerpts/base_eco_ant_pad_order_fix_handoff_arcs.txt), within
-0.06 ps of v1.4's views (run20_eco_ant_order_fix, 2026-12-26). The GDS
+runs/excerpts/run23_base_eco_ant_pad_order_fix_handoff_arcs.txt), the
+same table values as v1.5's views (run 22) and within 0.06 ps of v1.4's
+(run20_eco_ant_order_fix, 2026-12-26). The GDS
 handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,030 s (33.8 minutes) on a clean clone of commit d433360 with an empty
-HOME, beside run 23's pad and ring spacing ECO (and in 2,053 s on 9b4b108
+2,130 s (35.5 minutes) on a clean clone of commit fc39d0e with an empty
+HOME, at nice 19 beside v1.6's release run (and in 2,053 s on 9b4b108
 alone on the machine in run 22); the commits after it change documents
 only.
 
@@ -173,7 +185,9 @@ base=BASE"`). The sign-off commands are `signoff run signoff/crombec.toml
 -D variant=BASE` and `signoff run signoff/crombec_slot_order.toml -D
 base=BASE -D variant=BASE_order_fix`.
 
-## Targets (v1.5, pad spacing revision)
+## Targets (v1.6, ring spacing revision)
+
+In the run column, base_eco_ant_pad_order_fix is run 23's database.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -195,9 +209,9 @@ base=BASE -D variant=BASE_order_fix`.
 | coverage | 90% of lines and branches | 99.4% of lines (1,358 of 1,366), 99.3% of branches (576 of 580) | base_eco_ant_pad_order_fix sign-off |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (2 more proved equivalent), 19 of 20 in control | base_eco_ant_pad_order_fix sign-off |
 | MBIST | all ten pass, a corrupted one flagged | every macro's signature cf50 on the final netlist; stuck bits flagged on u_bank6 and u_list0 | base_eco_ant_pad_order_fix, `make mbist-sim` |
-| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.88% VDD at 131.5 mW (group 0 0.98%, 0.87%) | base_eco_ant_pad_order_fix, `make mbist-drop` |
-| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.615% VSS, 0.603% VDD at 110.6 mW (workload, typical corner) | base_eco_ant_pad_order_fix sign-off |
-| DRC, LVS | clean | sign-off's DRC (0 violations) and LVS pass; `make pad-drc` finds no counted marker in the pad ring, which sign-off's DRC does not read inside the kit's pads (v1.2, v1.3 and v1.4 as released break Cnt.b and TV2.b there at four IOVdd abutments: 123 and 88 markers in ihp-sg13g2.drc on v1.2's ring); missed: the core ring breaks the kit's recommended TM2.bR twice (Known issues, `crombec:drc:rule/TM2.bR`) | base_eco_ant_pad_order_fix sign-off and `make pad-drc`; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst) |
+| MBIST drop | 2% per rail at 1.25 times the MBIST power | group 1 1.02% VSS, 0.89% VDD at 131.5 mW (group 0 0.99%, 0.88%) | base_eco_ant_pad_order_fix, `make mbist-drop` |
+| IR drop | 2% per rail at 1.25 times full load (1.6% at full load) | 0.617% VSS, 0.604% VDD at 110.6 mW (workload, typical corner) | base_eco_ant_pad_order_fix sign-off |
+| DRC, LVS | clean | sign-off's DRC (0 violations) and LVS pass; `make pad-drc` finds no counted marker in the pad ring, which sign-off's DRC does not read inside the kit's pads (v1.2, v1.3 and v1.4 as released break Cnt.b and TV2.b there at four IOVdd abutments: 123 and 88 markers in ihp-sg13g2.drc on v1.2's ring); `make top-metal-drc` finds no marker and no TM2.bR pair on the chip (v1.2 to v1.5 as released break the kit's recommended TM2.bR twice on the core ring, Known issues, `crombec:drc:rule/TM2.bR`) | base_eco_ant_pad_order_fix sign-off, `make pad-drc` and `make top-metal-drc`; `make pad-drc` on run 21's v1.2 rebuild (runs/pad_spacing.rst), `make top-metal-drc` on run 23's base (runs/ring_spacing.rst) |
 | antenna | kit rule | no net over the rule | base_eco_ant_pad_order_fix sign-off |
 | ECO size | the patch's goals | 1,015 cells added, 1,010 removed, 4 resized, 3 moved (the repair's sized fetch cells), 3,346 nets rerouted, against v1.2 with the pad spacing (base_eco_ant_pad); ports, pins, pin order and outline frozen, every other cell in place | base_eco_ant_pad_order_fix sign-off, frozen and goals |
 
@@ -205,18 +219,19 @@ base=BASE -D variant=BASE_order_fix`.
 
 - `crombec:drc:rule/TM2.bR`: 2 markers, on the core ring's south and north
   TopMetal2 sides at (1078.32, 343.60) and (1078.32, 3292.76) um, in v1.2
-  to v1.5 as released (their tags and databases) and in run 22's
-  databases, from which the targets' figures come. The ring spacing ECO in
-  `make pad-space` removes them (runs/ring_spacing.rst, run 23), but
-  neither v1.2 nor the slot-order revision has been signed off on its
-  database: sign-off's drc, lvs and IR drop have not yet judged the
-  narrowed ring, its redrawn TopVia2 arrays and pin boxes, and the
-  slot-order ECO and repair have not been run on it. Sign-off's drc does
-  not report the kit's recommended rules and the kit's deck does not find
-  TM2.bR; `make top-metal-drc` measures it on TopMetal2 only.
+  to v1.5 as released (their tags and databases, run 22's among them).
+  v1.6 and run 23's base_eco_ant_pad have the ring spacing ECO and pass
+  sign-off and `make top-metal-drc` (runs/ring_spacing.rst). flow/pdn.tcl
+  still draws the ring 10 um wide with 2 um between the nets, so that make
+  rebuilds v1.2's database as released; the spacing is an ECO on the
+  routed database, in `make pad-space`. Sign-off's drc does not report the
+  kit's recommended rules and the kit's deck does not find TM2.bR; `make
+  top-metal-drc` measures TM2.bR on TopMetal2 only, and of the kit's other
+  recommended rules MIM.gR and the npn substrate tie rules are not run on
+  the chip.
 - v1.2, v1.3 and v1.4 as released (their tags and databases) keep the
   pad ring faults, Cnt.b and TV2.b where an IOVdd pad abuts another pad;
-  v1.5 and v1.2's base_eco_ant_pad have the pad spacing. v1.3 has not been
+  v1.5, v1.6 and v1.2's base_eco_ant_pad have the pad spacing. v1.3 has not been
   built with the pad spacing, and `make pad-drc` has not run on its
   database.
 - Sign-off's drc reads no cut layer inside the kit's pads (signoff/pending,
@@ -236,11 +251,12 @@ base=BASE -D variant=BASE_order_fix`.
   second step (`slot-order-repair`), not part of the ECO session, and it
   resizes four v1.2 cells of the fetch.
 - `make signoff` has not run in one piece since the slot-order, repair and
-  pad spacing steps joined it; its parts ran one by one in runs 21 and 22
-  with the targets' commands (runs/pad_spacing.rst), and it takes about
-  7 h 30 min by the parts timed. From an empty build folder v1.5 needs
-  v1.2's flow and ECOs (about 3 h 50 min at 8 threads) before the pad
-  spacing, the slot-order ECO, the repair and the sign-offs.
+  pad spacing steps joined it; its parts ran one by one in runs 21 to 23
+  with the targets' commands (runs/pad_spacing.rst, runs/ring_spacing.rst),
+  and it takes about 7 h 30 min by the parts timed. From an empty build
+  folder v1.6 needs v1.2's flow and ECOs (about 4 h 25 min at 8 threads in
+  run 23) before the pad and ring spacing, the slot-order ECO, the repair
+  and the sign-offs.
 - The flow's own stages (synthesis to the final database) are redone by
   file date, as OpenROAD-flow-scripts does, so make on a kept build folder
   after a new checkout redoes them; only the seal ring and fill step
