@@ -167,7 +167,7 @@ MBIST drop (group 1: 1.02% VSS, 0.89% VDD; group 0: 0.98%, 0.88%; against
 no TM2.bR pair.
 
 The slot-order revision on the ring spacing database
-===================================================
+====================================================
 
 With the commands that ``make signoff`` runs after v1.2's sign-off is
 started, on the files of commit edfdaa3 (the later commits of the session

@@ -128,10 +128,9 @@ handed off is the file that sign-off checked. v1.3's views were written from the
 flow SDC (commit fd3a5eb), the way that gives those arcs.
 
 Continuous integration (`.ci/run`, `make check`) passed (exit code 0) in
-2,130 s (35.5 minutes) on a clean clone of commit fc39d0e with an empty
-HOME, at nice 19 beside v1.6's release run (and in 2,053 s on 9b4b108
-alone on the machine in run 22); the commits after it change documents
-only.
+1,380 s (23.0 minutes) on a clean clone of commit f0d8b4b with an empty
+HOME, alone on the machine (and in 2,130 s on fc39d0e at nice 19 beside
+v1.6's release run); the commits after it change documents only.
 
 ## Test command
 
